@@ -1,0 +1,382 @@
+=======================================
+Ophelia-RFIT ring fitter: specification
+=======================================
+
+Ophelia-RFIT finds the Cherenkov ring of one event of PMT hits. For every hit
+it walks 64 sample points around a cone about the hit's direction and adds the
+hit's charge into a map of 8,192 equal-area bins of candidate ring axes. After
+the end marker it picks the four fullest bins and scores each of them against
+the stored hits over 16 trial opening angles. Four result beats go east for
+every event.
+
+The block is one flat level, ``ophelia``, in sky130hd with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The core clock ``clk`` runs at
+75 MHz (13.333 ns) at ss_100C_1v60 and the register port runs on ``ahb_clk``
+at 50 MHz, asynchronous to the core. Ports and registers are specified in the
+interface document (``doc/interface.rst``). This document gives the
+operation, the number formats and every rule that the reference model and
+the RTL share, so that both give the same bits.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+     - Macros
+   * - input
+     - ``ophelia_input``
+     - frames events, writes hits to the hit buffer, derives each hit's basis
+     - hit buffer, 2
+   * - transform lanes
+     - ``ophelia_lane`` x ``LANES``, ``ophelia_cordic``
+     - one sample a cycle each: axis, zenith bin, azimuth by CORDIC, bank
+     -
+   * - scatter crossbar
+     - ``ophelia_xbar``
+     - routes up to ``LANES`` updates a cycle to the banks and raises ``stall``
+     -
+   * - banks
+     - ``ophelia_bank`` x 8
+     - saturating read-modify-write, local top four during the scan
+     - map, 8
+   * - peak search
+     - ``ophelia_peak``
+     - scans and clears the map, merges 32 candidates into four peaks
+     -
+   * - refinement
+     - ``ophelia_refine``
+     - replays the hits, scores four peaks over 16 trial angles, sends results
+     -
+   * - registers
+     - ``ophelia_regs``, ``ophelia_ahb``
+     - configuration, counters and status, AHB-Lite slave and clock bridge
+     -
+
+The wrappers are ``ophelia_sram`` (the macro), ``ophelia_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``), ``ophelia_sync`` (two-flop synchronizer) and
+``ophelia_reset_sync``.
+
+Number formats
+==============
+
+Directions, cosines and sines are signed fixed point with 10 fraction bits,
+so 1.0 is 1,024 (Q10). Products carry 20 fraction bits until they are shifted
+back. Every right shift in this document is arithmetic, which rounds toward
+minus infinity (``>>>`` in SystemVerilog, ``>>`` on Python integers).
+``clamp(x, lo, hi)`` limits x to the range. ``sat(x, n)`` limits x to the
+signed n-bit range. No step rounds to nearest, and no step wraps unless it
+says so.
+
+A hit carries
+
+* ``d = (dx, dy, dz)``, signed 12 bits each, Q10 (``hit_data[57:46]``,
+  ``[45:34]``, ``[33:22]``),
+* the charge ``q``, unsigned 12 bits (``hit_data[21:10]``),
+* the time residual ``t`` in ns, signed 10 bits (``hit_data[9:0]``).
+
+The vertex fitter sends unit vectors, but the block gives defined results for
+any 12-bit input.
+
+Basis of a hit
+--------------
+
+For each in-window hit the input unit forms two vectors ``u`` and ``v`` that
+complete ``d`` to an orthogonal set, and scales them by the cone's sine and
+``d`` by its cosine.
+
+1. The axis ``m`` is the component of smallest magnitude, ties going to the
+   lower of x, y, z. Magnitudes are taken in 13 bits, so -2,048 has magnitude
+   2,048.
+2. ``w = d x e_m``, exactly:
+
+   * m = x: ``w = (0, dz, -dy)``
+   * m = y: ``w = (-dz, 0, dx)``
+   * m = z: ``w = (dy, -dx, 0)``
+
+3. ``s = w . w`` (Q20, at most 2^23), then ``sc = clamp(s, 2^19, 2^21 - 1)``.
+   For a unit ``d`` the smallest component is at most 1/sqrt(3), so ``s`` lies
+   between 2/3 and 1 and the clamp never acts.
+4. A first estimate of ``1/sqrt(sc)`` comes from a 96-entry table, indexed by
+   ``i = sc >> 14`` (32 to 127):
+   ``R0[i] = floor(65536 / sqrt((i + 0.5) / 64) + 0.5)`` (Q16, 17 bits).
+5. One Newton step, all unsigned:
+
+   * ``t1 = (r0 * r0) >> 16``
+   * ``t2 = (sc * t1) >> 20``
+   * ``t3 = 196608 - t2``
+   * ``r1 = (r0 * t3) >> 17`` (Q16)
+
+6. With the cone cosine ``C`` and sine ``S`` (registers, signed Q10):
+
+   * ``k = (S * r1) >>> 16`` (Q10)
+   * ``U_i = sat((k * w_i) >>> 10, 14)`` for i = x, y, z
+   * ``Vx = sat((dy * Uz - dz * Uy) >>> 10, 14)``,
+     ``Vy = sat((dz * Ux - dx * Uz) >>> 10, 14)``,
+     ``Vz = sat((dx * Uy - dy * Ux) >>> 10, 14)``
+   * ``D_i = (C * d_i) >>> 10`` (13 bits)
+
+``D``, ``U`` and ``V`` are broadcast to every lane for the whole hit. The RTL
+may schedule these steps over the hit's cycles as it likes (one shared
+multiplier is enough at four lanes), provided every result is as above.
+
+Samples and bins
+----------------
+
+Sample ``k`` (0 to 63) of a hit lies at the azimuth ``phi_k = 2 pi k / 64``
+around the hit's direction. The sample tables are
+``CK[k] = floor(1024 cos(phi_k) + 0.5)`` and ``SK[k] = floor(1024 sin(phi_k) + 0.5)``.
+The candidate axis is
+
+``a_i = D_i + ((CK[k] * U_i + SK[k] * V_i) >>> 10)``, for i = x, y, z
+
+in 17 bits, which cannot overflow. The zenith bin uses ``a_z`` directly,
+clamped first so that the pole stays in the top bin:
+
+``zb = (clamp(az, -1024, 1023) + 1024) >> 5`` (0 to 63).
+
+The azimuth bin comes from a CORDIC on ``(ax, ay)`` with angles in units of
+1/65,536 of a turn. Inputs are first limited to 16 bits,
+``x = sat(ax, 16)``, ``y = sat(ay, 16)``, and the CORDIC keeps 19-bit
+signed ``x`` and ``y``.
+
+1. If ``x < 0``: ``x = -x``, ``y = -y``, ``z = 32768``; else ``z = 0``.
+2. For ``n`` from 0 to 9, from the old ``x`` and ``y`` at once:
+   if ``y >= 0``: ``x += y >>> n``, ``y -= x >>> n``, ``z += A[n]``;
+   else: ``x -= y >>> n``, ``y += x >>> n``, ``z -= A[n]``.
+3. ``z`` is kept modulo 65,536 and the azimuth bin is ``ab = z >> 9`` (0 to 127).
+
+``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20`` (that is,
+``floor(65536 atan(2^-n) / (2 pi) + 0.5)``). At the poles ``ax`` and ``ay``
+are near zero and the azimuth is arbitrary, but it is still defined by these
+steps.
+
+The bin index is ``bin = zb * 128 + ab`` (13 bits). Equal steps of ``a_z``
+and of azimuth give bins of equal solid angle.
+
+Banks and words
+---------------
+
+Three bits of the bin pick one of eight banks, and the other ten pick the
+word and the half of a 32-bit word:
+
+* ``bank = ab[2:0] ^ zb[2:0]``
+* ``word = {zb[5:0], ab[6:4]}``
+* ``half = ab[3]`` (0 is bits 15:0 of the word)
+
+The fold was chosen with the model on the sustained workload; the section on
+the bank fold gives the rates that decided it. The mapping is one to one, so
+the bin of a bank's word and half is
+``zb = word[8:3]``, ``ab = {word[2:0], half, bank ^ zb[2:0]}``.
+
+Operation
+=========
+
+Framing and the hit buffer
+--------------------------
+
+Beats on the hit stream are taken when ``hit_valid`` and ``hit_ready`` are
+both high. ``hit_data[63:62]`` gives the kind: 0 a hit, 1 a start marker
+(event number in bits 31:0), 2 an end marker, 3 reserved.
+
+* A start marker outside an event opens one, with hit count 0. The event
+  number is kept for the results.
+* A hit inside an event, while fewer than 512 hits are stored, is written to
+  the hit buffer at its index and counted. It is in the window when
+  ``WIN_LO <= t <= WIN_HI``. A hit out of the window is stored with its flag
+  clear and counted as out of window, and it adds nothing to the map or the
+  likelihoods.
+* An end marker inside an event closes it and starts the search.
+* Everything else is dropped and counted in ``DROPPED``: a hit outside an
+  event, the 513th hit and later ones, a start marker inside an event (the
+  event goes on), an end marker outside an event, and every reserved beat.
+
+An event with no hits still gives four beats: bins 0 to 3, count 0,
+angle 0 and likelihood 0.
+
+The hit buffer is two macros written together through port 0, one 64-bit word
+a hit at the hit's index. The word is ``{inwin, 5'b0, hit_data[57:0]}``,
+bits 31:0 in the first macro and 63:32 in the second. The refinement reads
+it back through port 1.
+
+Lanes and the crossbar
+----------------------
+
+A hit takes ``ceil(64 / LANES)`` cycles in the lanes, not counting stalls.
+In cycle ``n`` of a hit, lane ``l`` takes sample ``k = LANES * n + l``, and a
+lane whose ``k`` passes 63 is idle. The samples of one cycle always belong
+to one hit.
+
+Each lane turns its sample into an update: bank, word, half and a 13-bit
+weight ``{1'b0, q}``. The top bit of the weight is 0 in this revision and is
+kept so that a later merge of two updates needs no wider datapath.
+
+The crossbar register holds the updates of one lane cycle. Each cycle every
+bank takes at most one of them, the lowest lane first. Updates that lose wait
+in the register, and ``stall`` is high for as long as any wait. A group of
+updates therefore takes as many cycles as the largest number of its updates
+that fall in one bank, and the stall cycles of a hit are the sum over its
+groups of that number less one. ``stall`` is a register, computed from the
+set that will be in the crossbar register in the next cycle. It holds every
+lane stage, the sample counter and the broadcast register through their
+clock gates. Two samples of one cycle that fall in one bin also stall in this
+revision.
+
+Banks
+-----
+
+Each bank adds an update's weight to the addressed 16-bit half of its word
+and saturates at 65,535. The read goes out on port 1, a register beside the
+macro's ``dout1`` pins takes the word, the next cycle selects either that
+word or a forwarded one, adds and saturates, and port 0 writes the whole word
+back. A word read one or two cycles after an update of the same word is
+stale, so the bank keeps the last two words it wrote, with their addresses,
+and uses the newest one whose 9-bit word address matches. An entry is valid
+only for the two cycles after its write, so an entry never survives into the
+scan or the next event. Where the read would fall on the same edge as a write
+of the same word, the bank does not issue it, since the macro's result is
+undefined there and the forwarded word is used anyway.
+
+Bins saturate and never wrap. The order of updates to one bin does not
+change its final count.
+
+Peak search
+-----------
+
+One cycle after the last update's write is registered, the peak unit reads
+words 0 to 511 of all eight banks together and writes zeros behind the read,
+so the map is clear for the next event. Each bank keeps the four best of its
+own bins as they pass. The peak unit then merges the 32 candidates into four.
+
+Bins are ranked by count, higher first, and ties go to the lower bin index.
+The four peaks leave in that order, so an empty map gives bins 0, 1, 2 and 3.
+
+Refinement
+----------
+
+Each peak's bin centre becomes a unit axis from two tables:
+
+* ``ZC[zb] = 32 zb - 1008`` and ``ZS[zb] = floor(1024 sqrt(1 - (ZC[zb]/1024)^2) + 0.5)``,
+* ``AC[ab] = floor(1024 cos(2 pi (ab + 0.5) / 128) + 0.5)`` and
+  ``AS[ab] = floor(1024 sin(2 pi (ab + 0.5) / 128) + 0.5)``,
+* ``px = (ZS * AC) >>> 10``, ``py = (ZS * AS) >>> 10``, ``pz = ZC``.
+
+The refinement replays the hit buffer in index order, one hit a cycle, and
+skips the hits whose window flag is clear. For each in-window hit and each
+peak ``p`` it forms ``c_p = (dx px + dy py + dz pz) >>> 10``. For each trial
+angle ``j`` (0 to 15) with the trial cosine ``T_j`` and the kernel width
+``W`` (registers) it forms ``e = |c_p - T_j|`` and a shift:
+
+* ``e < W >> 3``: weight 8
+* otherwise ``e < W >> 2``: weight 4
+* otherwise ``e < W >> 1``: weight 2
+* otherwise ``e < W``: weight 1
+* otherwise weight 0
+
+and adds ``q`` times the weight, as a shift, to the 24-bit accumulator
+``L[p][j]``. At 512 hits the largest sum is 512 x 4,095 x 8, which is below
+2^24, so the accumulators never overflow. The best angle of a peak is the
+``j`` with the largest ``L[p][j]``, ties going to the lower ``j``.
+
+Results
+-------
+
+Each event gives four beats on the result stream, one for each peak in the
+peak search's order, with ``res_last`` on the fourth. A beat holds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:51
+     - bin index
+   * - 50:35
+     - map count of the bin
+   * - 34:31
+     - best trial angle ``j``
+   * - 30:7
+     - likelihood ``L[p][j]``
+   * - 6:0
+     - event number, bits 6:0
+
+The input is held off (``hit_ready`` low) from the accepted end marker until
+the last beat is accepted.
+
+Configuration and events
+------------------------
+
+The configuration registers (cone, window, kernel width and trial cosines)
+shape the results, so they may change only between events. Software sets
+``CTRL.HOLD``, waits for ``STATUS.IDLE``, writes the configuration and clears
+``HOLD``. While ``HOLD`` is set the block finishes the event in progress and
+sends its results, then keeps ``hit_ready`` low. A configuration write while
+the block is not held and idle ends with ERROR and changes nothing. Every
+event is therefore scored with one configuration, which is what the model
+assumes.
+
+Clocks and resets
+=================
+
+``clk`` clocks everything but the AHB half of the register bridge, which runs
+on ``ahb_clk``. The two are asynchronous, and only the bridge crosses between
+them. In the ``shift`` mode both clock pins are driven from one tester clock
+at 25 MHz and are timed as one group.
+
+``rst_n`` resets the core and ``ahb_resetn`` the AHB half. Each domain has a
+reset synchronizer that asserts asynchronously and releases on the second
+edge of its own clock. ``test_mode`` bypasses both synchronizers so that the
+reset pins act directly in scan.
+
+Reset of the core alone
+-----------------------
+
+* ``hit_ready`` and ``res_valid`` fall at once. A packet of result beats that
+  was under way ends without ``res_last``, and the event in progress is lost.
+* Configuration registers and counters return to their reset values.
+* After release the banks are swept to zero in 512 cycles, since the macros'
+  contents are unknown at power-up and after a reset in mid-event.
+  ``hit_ready`` rises after the sweep.
+* The AHB half sees the core's reset through a two-flop synchronizer, so on
+  ``ahb_clk`` edges only. An access in its data phase then ends with the
+  two-cycle ERROR response, and later accesses end with ERROR until the sweep
+  is over.
+
+Reset of the AHB half alone
+---------------------------
+
+* ``ahb_readyout`` is high and ``ahb_resp`` OKAY while ``ahb_resetn`` is low,
+  and no address phase is taken.
+* The core sees the AHB reset through its own two-flop synchronizer and uses
+  it as a synchronous clear of the core half of the bridge. A register write
+  that the core half has started completes, because the clear acts only
+  between accesses.
+* The request and answer toggles pass through three flops on the receiving
+  side, one more than the carried reset, so the clear always arrives before a
+  toggle that the reset moved.
+* The flops that capture an address phase are reset directly by
+  ``ahb_resetn``, so an access in the first cycle after release is captured.
+  It waits with ``ahb_readyout`` low until the bridge has seen the core's
+  state, three ``ahb_clk`` cycles later, and then goes ahead.
+
+Minimum reset lengths
+---------------------
+
+Each reset must be low for at least 100 ns, which is five ``ahb_clk`` cycles
+and more than seven ``clk`` cycles. In that time the other domain's
+synchronizer has seen the reset, the other half of the bridge has returned to
+idle, and the returned toggle has passed through the receiving synchronizer.
+Both resets may be applied together, and either may start at any point of a
+transfer.
+
+Scan
+====
+
+Scan is full. Eight chains of balanced length run from ``scan_in[i]`` to
+``scan_out[i]``. They are stitched by location after placement, so the RTL
+ties ``scan_out`` low. ``scan_en`` drives the test enable of every clock gate,
+and no chain ends on a synchronizer's first stage or mixes the two clocks
+without a lockup latch.

@@ -1,0 +1,18 @@
+include = "signoff/ophelia.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ophelia/1_synth.v"
+odb = "build/ophelia/6_final.odb"
+gds = "build/ophelia/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
