@@ -163,14 +163,49 @@ Banks and words
 Three bits of the bin pick one of eight banks, and the other ten pick the
 word and the half of a 32-bit word:
 
-* ``bank = ab[2:0] ^ zb[2:0]``
+* ``bank = (ab + 3 zb) mod 8``
 * ``word = {zb[5:0], ab[6:4]}``
 * ``half = ab[3]`` (0 is bits 15:0 of the word)
 
-The fold was chosen with the model on the sustained workload; the section on
-the bank fold gives the rates that decided it. The mapping is one to one, so
-the bin of a bank's word and half is
-``zb = word[8:3]``, ``ab = {word[2:0], half, bank ^ zb[2:0]}``.
+The mapping is one to one, so the bin of a bank's word and half is
+``zb = word[8:3]``, ``ab = {word[2:0], half, (bank - 3 zb) mod 8}``.
+
+The samples of one cycle are neighbours on the cone, so they often fall in
+neighbouring bins. A fold on the low azimuth bits alone spreads neighbours in
+azimuth but sends neighbours in zenith to one bank. We measured five folds
+with the model on the sustained workload (``python3 model/fold.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fold
+     - Stalls a hit, 2 lanes
+     - 3 lanes
+     - 4 lanes
+   * - ``ab[2:0]``
+     - 5.96
+     - 8.07
+     - 8.77
+   * - ``ab[2:0] ^ zb[2:0]``
+     - 3.74
+     - 6.39
+     - 8.70
+   * - ``(ab + zb) mod 8``
+     - 4.83
+     - 6.75
+     - 8.19
+   * - ``(ab + 3 zb) mod 8``
+     - 0.47
+     - 4.20
+     - 6.78
+   * - ``(ab + 5 zb) mod 8``
+     - 0.47
+     - 4.19
+     - 6.58
+
+``(ab + 3 zb) mod 8`` is best or within 0.2 stall cycles of the best at every
+lane count, so we use it. Two samples of one cycle fall in the same bin in
+0.67% of lane cycles at four lanes.
 
 Operation
 =========

@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+"""Writes the bench's test cases to tests/cases/ from the reference model."""
+
+import argparse
+import math
+import os
+import random
+
+import ophelia_model as model
+import workload
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+HAZARD_TYPES = ("d1_same", "d1_other", "d2_same", "d2_other")
+ALL_LANES = (2, 3, 4)
+
+
+def cone(degrees):
+    radians = math.radians(degrees)
+    return model.cone_write(math.floor(1024 * math.cos(radians) + 0.5),
+                            math.floor(1024 * math.sin(radians) + 0.5))
+
+
+def unit(zenith_degrees, azimuth_degrees):
+    zenith = math.radians(zenith_degrees)
+    azimuth = math.radians(azimuth_degrees)
+    return workload.q10((math.sin(zenith) * math.cos(azimuth),
+                         math.sin(zenith) * math.sin(azimuth),
+                         math.cos(zenith)))
+
+
+class Case:
+    def __init__(self, name, writes=()):
+        self.name = name
+        self.writes = list(writes)
+        self.beats = []
+
+    def event(self, number, hits):
+        self.beats.append(model.start_beat(number))
+        self.hits(hits)
+        self.beats.append(model.end_beat())
+
+    def hits(self, hits):
+        self.beats += [model.hit_beat(d, q, t) for d, q, t in hits]
+
+
+# directed searches
+
+def single_hit_hazards(d, writes, lanes):
+    """Forwarding hazards of a one-hit event whose bin is among the event's peaks."""
+    block = model.Ophelia(lanes, writes)
+    block.take(model.start_beat(0))
+    block.take(model.hit_beat(d, 1, 0))
+    counts = {}
+    for zb, ab, _ in model.hit_samples(d, block.config):
+        bin_number = model.bin_index(zb, ab)
+        counts[bin_number] = counts.get(bin_number, 0) + 1
+    peaks = {bin_number for _, bin_number in sorted(((count, bin_number) for bin_number, count in counts.items()),
+                                                    key=model.rank_key)[:4]}
+    found = {}
+    for name, bin_number in block.event_hazards:
+        if name in HAZARD_TYPES and bin_number in peaks:
+            found[(name, lanes)] = found.get((name, lanes), 0) + 1
+    return found
+
+
+def forwarding_hits(writes, wanted=2, limit=12):
+    """Picks one-hit events until every hazard type is seen twice at every lane count."""
+    rng = random.Random(17)
+    candidates = []
+    for index in range(240):
+        if index % 2:
+            candidates.append(workload.q10(workload.isotropic(rng)))
+        else:
+            pole = 1 if index % 4 else -1
+            zenith = rng.uniform(0.0, 12.0) if pole > 0 else rng.uniform(168.0, 180.0)
+            candidates.append(unit(zenith, rng.uniform(0.0, 360.0)))
+
+    scored = []
+    for d in candidates:
+        found = {}
+        for lanes in ALL_LANES:
+            found.update(single_hit_hazards(d, writes, lanes))
+        scored.append((d, found))
+
+    need = {(name, lanes): wanted for name in HAZARD_TYPES for lanes in ALL_LANES}
+    chosen = []
+    while any(need.values()) and len(chosen) < limit:
+        d, found = max(scored, key=lambda item: sum(min(item[1].get(key, 0), need[key]) for key in need))
+        if not any(min(found.get(key, 0), need[key]) for key in need):
+            break
+        chosen.append(d)
+        for key in need:
+            need[key] = max(0, need[key] - found.get(key, 0))
+    missing = [key for key, left in need.items() if left]
+    return chosen, missing
+
+
+def word0_pair(writes):
+    """A hit whose last update lands in word 0, and a hit whose first update takes that bin."""
+    config = model.Config(writes)
+    first_bins = {}
+    for zenith2 in range(300, 361):
+        for azimuth in range(0, 360):
+            d = unit(zenith2 / 2, azimuth)
+            big_d, u, v = model.basis(d, config.cone_cos, config.cone_sin)
+            ax, ay, az = model.sample_axis(big_d, u, v, 0)
+            bin_number = model.bin_index(model.zenith_bin(az), model.cordic_azimuth(ax, ay))
+            first_bins.setdefault(bin_number, []).append(d)
+
+    for zenith10 in range(1780, 1650, -5):
+        for azimuth in range(2, 44, 2):
+            last = unit(zenith10 / 10, azimuth)
+            zb, ab, _ = model.hit_samples(last, config)[63]
+            if model.fold(zb, ab)[1] != 0:
+                continue
+            for following in first_bins.get(model.bin_index(zb, ab), []):
+                if all(pair_works(last, following, writes, lanes) for lanes in ALL_LANES):
+                    return last, following
+    raise SystemExit("no direction puts the last update in word 0")
+
+
+def pair_works(last, following, writes, lanes):
+    block = model.Ophelia(lanes, writes)
+    block.run([model.start_beat(0), model.hit_beat(last, 900, 0), model.end_beat()])
+    if not block.stats["last_word0_seen"]:
+        return False
+    block.run([model.start_beat(1), model.hit_beat(following, 700, 0), model.end_beat()])
+    return block.stats["cross_event_bin_seen"] == 1
+
+
+def clamp_hits(config, zenith_degrees, count):
+    """Hits on a cone through a pole, picked where a sample axis passes the a_z clamp."""
+    found = []
+    for step in range(720):
+        d = unit(zenith_degrees, step * 0.5)
+        if any(not -1024 <= az <= 1023 for _, _, az in model.hit_samples(d, config)):
+            found.append(d)
+            if len(found) == count:
+                return found
+    raise SystemExit("no hit reaches the a_z clamp")
+
+
+# cases
+
+def workload_case():
+    case = Case("workload", [model.window_write(*workload.WINDOW)])
+    for number, hits in workload.events(seed=1, count=4):
+        case.event(number, hits)
+    return case
+
+
+def forward_case():
+    writes = [cone(10.0)]
+    case = Case("forward", writes)
+    chosen, missing = forwarding_hits(writes)
+    if missing:
+        raise SystemExit(f"forward: hazards not covered {missing}")
+    last, following = word0_pair(writes)
+
+    # charges stay below 1,024 so that no bin saturates and hides a lost update
+    case.event(0x2A0, [(last, 900, 0)])
+    case.event(0x2A1, [(following, 700, 0)])
+    for index, d in enumerate(chosen):
+        case.event(0x2B0 + index, [(d, 1000 - 37 * index, 0)])
+    case.event(0x2C0, [(chosen[0], 650, 0), (chosen[1], 800, 0), (last, 750, 0)])
+    return case
+
+
+def onebank_case():
+    # with a zero cone sine every sample of a hit lands in the bin of its own axis
+    case = Case("onebank", [model.cone_write(1024, 0)])
+    directions = [unit(37.0 + 11 * i, 17.0 + 47 * i) for i in range(8)]
+    case.event(0x301, [(d, 1000 - 90 * i, 0) for i, d in enumerate(directions[:4])])
+    case.event(0x302, [(d, 400 + 120 * i, 0) for i, d in enumerate(directions[4:])])
+    case.event(0x303, [(directions[0], 300, 0), (directions[0], 200, 0), (directions[5], 450, 0)])
+    return case
+
+
+def saturate_case():
+    case = Case("saturate", [model.cone_write(1024, 0)])
+    first = unit(63.0, 200.0)
+    second = unit(101.0, 20.0)
+    third = unit(150.0, 300.0)
+    case.event(0x401, [(first, 4095, 0), (first, 4095, 0), (first, 4095, 0), (second, 1000, 0)])
+
+    # 64 x 1,023 = 65,472 stays below the limit, one more sample of charge 1 goes over
+    case.event(0x402, [(second, 1023, 0), (third, 1023, 0), (third, 1, 0), (first, 500, 0)])
+    return case
+
+
+def poles_case():
+    case = Case("poles")
+    config = model.Config()
+    number = 0x500
+    for axis in range(3):
+        for sign in (1, -1):
+            hits = []
+            for value in (1023, 1024, 1025):
+                d = [0, 0, 0]
+                d[axis] = sign * value
+                hits.append((tuple(d), 700 + value - 1023, 0))
+            case.event(number, hits)
+            number += 1
+
+    case.event(number, [(d, 600 + 50 * i, 0) for i, d in enumerate(clamp_hits(config, 42.0, 6))])
+    case.event(number + 1, [(d, 600 + 50 * i, 0) for i, d in enumerate(clamp_hits(config, 138.0, 6))])
+
+    # outside the unit sphere, the basis clamps, the saturations and the axis ties
+    extremes = [(-2048, -2048, -2048), (2047, 2047, 2047), (0, 0, 0), (1, 0, 0),
+                (-2048, 2047, 2047), (300, -300, 300), (2047, -2048, 5)]
+    case.event(number + 2, [(d, 500 + 100 * i, 0) for i, d in enumerate(extremes)])
+    return case
+
+
+def framing_case():
+    lo, hi = -64, 63
+    case = Case("framing", [model.window_write(lo, hi)])
+    rng = random.Random(23)
+    ring = workload.make_event(rng, 600, [(workload.isotropic(rng), 42.0, 1.5, 1.0, 1.0)], 0.0,
+                               all_in_window=True, window=(lo, hi))
+
+    def mostly_out(hits):
+        # every eighth hit in the window, to keep the lanes' time short
+        return [(d, q, t if index % 8 == 0 else 300) for index, (d, q, t) in enumerate(hits)]
+
+    stray = unit(120.0, 45.0)
+    case.hits([(stray, 4095, 0)])
+    case.beats += [model.end_beat(), model.reserved_beat(0x123456789ABCDEF)]
+
+    case.beats.append(model.start_beat(0x12345678))
+    case.hits(ring[:6])
+    case.beats += [model.start_beat(0x0BADBEEF), model.reserved_beat(), model.hit_beat(stray, 4095, 300)]
+    case.hits(ring[6:12])
+    case.beats.append(model.end_beat())
+
+    case.beats += [model.end_beat(), model.hit_beat(stray, 4095, 0), model.reserved_beat(1 << 61)]
+    case.event(0x7F, [])
+    case.event(0x80, mostly_out(ring[:512]))
+
+    # hits 513 to 515 are strong and in the window, so storing one would move the peaks
+    case.event(0x1FF, mostly_out(ring[:512]) + [(stray, 4095, 0)] * 3)
+    case.beats.insert(len(case.beats) - 1, model.start_beat(0xFFFFFFFF))
+    case.event(0x200, ring[512:516])
+    case.beats += [model.reserved_beat(), model.end_beat()]
+    return case
+
+
+def window_case():
+    lo, hi = -37, 58
+    case = Case("window", [model.window_write(lo, hi)])
+    probe = unit(70.0, 130.0)
+    reference = unit(115.0, 310.0)
+    for index, t in enumerate((lo - 1, lo, hi, hi + 1, -512, 511, 0)):
+        # the probe wins the peaks only when it is in the window
+        case.event(0x600 + index, [(probe, 3000, t), (reference, 1000, 0)])
+    return case
+
+
+def small_events_case(name, seed, count, hits):
+    case = Case(name)
+    for number, event in workload.events(seed=seed, count=count, hits=hits):
+        case.event(number, event)
+    return case
+
+
+def all_cases():
+    return [
+        workload_case(),
+        forward_case(),
+        onebank_case(),
+        saturate_case(),
+        poles_case(),
+        framing_case(),
+        window_case(),
+        small_events_case("backpressure", 31, 3, 24),
+        small_events_case("reset", 41, 3, 8),
+    ]
+
+
+# files
+
+def write_lines(path, comment, lines):
+    with open(path, "w") as file:
+        file.write(f"// {comment}\n")
+        for line in lines:
+            file.write(line + "\n")
+
+
+def write_case(directory, case, block):
+    base = os.path.join(directory, case.name)
+    write_lines(base + ".hits", f"{case.name}: beat count, then hit_data beats",
+                [f"{len(case.beats):016x}"] + [f"{beat:016x}" for beat in case.beats])
+    write_lines(base + ".cfg", f"{case.name}: write count, then {{addr, data}}",
+                [f"{len(case.writes):011x}"] + [f"{address:03x}{data:08x}" for address, data in case.writes])
+    write_lines(base + ".res", f"{case.name}: beat count, then res_data beats",
+                [f"{len(block.results):016x}"] + [f"{beat:016x}" for beat in block.results])
+    write_lines(base + ".cnt", f"{case.name}: EVENTS HITS DROPPED OUTWIN STALLS at LANES {block.lanes}",
+                [f"{value:08x}" for value in block.counter_values()])
+
+
+# report
+
+SHOWN = [
+    ("d1_same", "d1 same"), ("d1_other", "d1 other"), ("d2_same", "d2 same"), ("d2_other", "d2 other"),
+    ("d3_same", "d3 same"), ("d3_other", "d3 other"), ("cross_event_bin", "next event"),
+    ("last_word0", "last in word 0"),
+]
+
+
+def describe(case, block):
+    stats = block.stats
+    counters = dict(zip(("events", "hits", "dropped", "outwin", "stalls"), block.counter_values()))
+    lines = [f"{case.name}: {len(case.beats)} beats, {len(case.writes)} writes, {len(block.results)} results, "
+             + ", ".join(f"{key} {value}" for key, value in counters.items())]
+
+    inwin = [sum(1 for hit in event["hits"] if hit.inwin) for event in block.events]
+    lines.append(f"  in-window hits per event: {inwin}")
+
+    forwarding = []
+    for key, label in SHOWN:
+        if stats[key]:
+            forwarding.append(f"{label} {stats[key]} ({stats[key + '_seen']} in peaks)")
+    if forwarding:
+        lines.append("  same word in a bank: " + ", ".join(forwarding))
+
+    cycles = stats["lane_cycles"]
+    if cycles:
+        lines.append(f"  lane cycles {cycles}, with a stall {stats['stall_lane_cycles']}, "
+                     f"with two samples in one bin {stats['same_bin_lane_cycles']}, "
+                     f"hits in one bank {stats['one_bank_hits']}")
+
+    other = [f"a_z clamps {stats['az_clamp']}", f"saturated bins {stats['saturated_bins']} "
+             f"({stats['saturated_peaks']} in peaks)"]
+    drops = [f"{label} {stats[key]}" for key, label in (
+        ("drop_outside", "hit outside"), ("drop_overflow", "hit past 512"), ("drop_start", "start inside"),
+        ("drop_end", "end outside"), ("drop_reserved", "reserved")) if stats[key]]
+    if drops:
+        other.append("drops: " + ", ".join(drops))
+    lines.append("  " + ", ".join(other))
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("lanes", nargs="?", type=int, default=4, help="LANES of the RTL (2 to 4)")
+    parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.out, exist_ok=True)
+    for case in all_cases():
+        block = model.Ophelia(arguments.lanes, case.writes).run(case.beats)
+        write_case(arguments.out, case, block)
+        print(describe(case, block))
+
+
+if __name__ == "__main__":
+    main()
