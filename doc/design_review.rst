@@ -1,0 +1,202 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work started, by reviewers who had only
+the requirements and the plan. They worked concrete cases through it and
+reported only faults they could show. A second reading of the plan later
+added three cases (24 to 26). This table keeps each finding with its
+failing case, its severity, what was done about it, and the bench run or
+flow run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - The last update of an event leaves a bin's word in the bank's write
+       history. After the scan clears the map, the next event's first update
+       of that bin forwards the old count and makes a false peak.
+     - serious
+     - A history entry is valid only for the two cycles after its write.
+     - bench ``forward`` (same bin at the end of one event and the start of
+       the next)
+   * - 2
+     - An update to one half of a word is written on the edge where an update
+       to the other half is read. The bins differ, nothing is forwarded, and
+       the macro's read is undefined. The kit's model only warns.
+     - serious
+     - Forwarding on the 9-bit word address, whole-word writes, no read
+       issued on the edge of a write of the same word, and an assertion in
+       the SRAM wrapper that fails every run on a simultaneous read and
+       write of one address.
+     - bench ``forward``, ``onebank``
+   * - 3
+     - ECO 1 merges two same-bin samples of charge 4,095 into 8,190, which a
+       12-bit weight path wraps.
+     - serious
+     - A 13-bit weight from the crossbar through every bank in this
+       revision, with whitespace kept in every bank channel.
+     - bench ``saturate`` (weights of 4,095 through the 13-bit path); the
+       ECO 1 run is part of the ECO work
+   * - 4
+     - With three lanes the 22nd cycle of a hit asks for samples 64 and 65,
+       which a 6-bit index wraps onto samples 0 and 1.
+     - serious
+     - A hit takes ``ceil(64/LANES)`` cycles and a lane whose sample index
+       passes 63 is idle.
+     - model self-test at two, three and four lanes; bench at the chosen
+       count
+   * - 5
+     - A sample axis within about 2 degrees of the pole rounds ``a_z`` to
+       1,024, bin 64, which wraps to the opposite pole.
+     - serious
+     - ``a_z`` is clamped to -1,024..1,023 before binning.
+     - bench ``poles``
+   * - 6
+     - A reset of one domain alone leaves the toggle handshake out of step,
+       so the core repeats the last write or the next access finishes
+       without reaching the core.
+     - serious
+     - Either reset returns both halves to idle, no access is accepted until
+       both are out of reset, and an interrupted access ends with ERROR.
+     - bench ``reset_core``, ``reset_ahb`` (a reset in each cycle of a
+       transfer)
+   * - 7
+     - ``ahb_resetn`` clears the held address and data while the core samples
+       them, so the core writes a mix of old and zero bits.
+     - serious
+     - The held address, data, size and direction have no reset, and an
+       access the core has seen completes as issued.
+     - bench ``reset_ahb``
+   * - 8
+     - ``dout1`` and ``din0`` face opposite channels, so each bank's loop goes
+       round the macro's end, and in the east column one side faced a strip
+       without rows while ``dout1`` allows only 27.6 fF.
+     - serious
+     - Every long side faces a channel with rows, macros turned so that port
+       0's short side faces the central channel, the read flop beside
+       ``dout1``, and the loop's wires counted in the channel budget.
+     - placed and globally routed floorplan (``runs/``)
+   * - 9
+     - The turned macros' only met4 supply shapes run parallel to met5, so a
+       regular met5 strap pitch connects no macro.
+     - serious
+     - The grid script finds the bars by query and lays a met5 strap on
+       each.
+     - grid check of ``signoff run --early`` in CI, and the IR run
+   * - 10
+     - Sixty-four 12 x 8 multiplications a cycle would make the refinement
+       about 20,000 cells.
+     - serious
+     - Kernel weights of 0, 1, 2, 4 or 8 applied by shift, into 24-bit
+       accumulators that cannot overflow at 512 hits.
+     - cell counts per unit at the first synthesis (``runs/``)
+   * - 11
+     - A 50 um channel under the AHB pins has about 155 vertical tracks and
+       would carry about 121 through wires before its own logic, with 88
+       pins at its mouth.
+     - serious
+     - One channel widened to about 100 um holds the AHB slave,
+       synchronizers and register file, with the pins spread along the
+       north strip.
+     - layer-wise congestion at early global routing (``runs/``)
+   * - 12
+     - The AHB clock and reset were placed north, and the south centre lay in
+       front of a macro.
+     - minor
+     - All clocks and resets sit on the south edge at a channel mouth.
+     - floorplan check in CI (pin sides)
+   * - 13
+     - Choosing ``LANES`` by size alone could halve the hit rate.
+     - minor
+     - No change. Two to four lanes are accepted and the end-to-result
+       budget closes at two.
+     - bench ``workload`` (``FIGURE end_to_result_cycles``)
+   * - 14
+     - The budget's first line left out the previous hit and the basis time.
+     - minor
+     - 128 + 64/``LANES`` cycles, about 1,300 in all.
+     - bench ``workload``
+   * - 15
+     - The SRAM Liberty charges each clock edge on each port, about 4 mW a
+       macro at 75 MHz with free clocks.
+     - minor
+     - Each macro port's clock is gated while idle.
+     - power check of the full sign-off run
+   * - 16
+     - The result beat had no widths, and a kernel above 8 overflows 24 bits.
+     - minor
+     - Widths stated, kernel weights at most 8.
+     - bench ``saturate`` and ``workload``
+   * - 17
+     - A basis built as ``(-d_y, d_x, 0)`` fails at the poles.
+     - minor
+     - The basis crosses ``d`` with the axis of its smallest component.
+     - bench ``poles``
+   * - 18
+     - The scan could start before the last update's write.
+     - minor
+     - The scan starts one cycle after that write is registered.
+     - bench ``forward`` (a last update in word 0)
+   * - 19
+     - ECO flops stitched by distance could join an ``ahb_clk`` chain or an
+       ungated leaf.
+     - minor
+     - The ECO script queries the neighbours' clock, gate and chain.
+     - ECO runs
+   * - 20
+     - An access just after ``ahb_resetn`` could get ERROR while the core runs.
+     - minor
+     - It waits until the bridge knows the core's state.
+     - bench ``reset_ahb``
+   * - 21
+     - A core reset between result beats leaves a packet without
+       ``res_last``.
+     - minor
+     - The specification states it.
+     - bench ``reset_core``
+   * - 22
+     - In ``shift`` the two clocks must be timed as one group for lockup
+       latches.
+     - minor
+     - Stated per mode in the constraints.
+     - ``signoff run --early`` in CI (``shift`` mode)
+   * - 23
+     - The 44% counted row-less strips as free area.
+     - minor
+     - Region densities are set in the flow.
+     - floorplan check in CI (utilization by region)
+   * - 24
+     - A carried reset that asserts asynchronously clears the core half's
+       write enable just before a ``clk`` edge, so a register loads some bits
+       and not others. In the other direction ``ahb_readyout`` and
+       ``ahb_resp`` change in mid-cycle and the fabric can sample OKAY.
+     - serious
+     - Carried resets are synchronized on assertion too and act as
+       synchronous clears between accesses. The handshake toggles pass one
+       more flop than the carried reset, so the clear arrives first.
+     - bench ``reset_core``, ``reset_ahb`` (each reset in each cycle of a
+       transfer)
+   * - 25
+     - In the first cycle after ``ahb_resetn`` rises, the default slave's
+       ``ahb_ready`` completes the address phase while the slave is still in
+       reset, and the access is lost.
+     - serious
+     - The address-phase capture flops are reset directly by ``ahb_resetn``,
+       and the captured access waits with ``ahb_readyout`` low until the
+       bridge can answer.
+     - bench ``reset_ahb`` (access in the first cycle, ``ahb_ready`` driven
+       as a bus would)
+   * - 26
+     - A trial cosine written while the replay is half way through scores
+       half the hits at the old angle and half at the new one.
+     - serious
+     - ``CTRL.HOLD`` and ``STATUS.IDLE``. Configuration writes are accepted
+       only while the block is held and idle, and end with ERROR otherwise.
+     - bench ``regs``
