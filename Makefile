@@ -7,7 +7,7 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
-LANES ?= 4
+LANES ?= 2
 JOBS ?= 8
 
 .PHONY: all model model-check bench mutants coverage early test signoff clean

@@ -118,6 +118,13 @@ Both streams follow the usual valid and ready rules: a beat moves on a rising
 edge of ``clk`` where valid and ready are both high, valid never waits for
 ready, and an offered result beat stays unchanged until it is taken.
 
+``hit_ready`` falls in the cycle after the end marker is taken and stays low
+until the fourth result beat of that event has been taken. It is high again
+in the second cycle after the cycle that takes the fourth beat, unless
+``CTRL.HOLD`` is set, so the next start marker can be taken two cycles after
+the last beat. After every taken beat ``hit_ready`` is low for at least one
+cycle.
+
 Registers
 =========
 
@@ -139,7 +146,7 @@ register does not use read as zero and ignore writes.
      - ``ID``
      - RO
      - 31:16 0x4F52, 15:8 revision 1, 7:0 ``LANES``
-     - 0x4F52_01xx
+     - 0x4F52_0102 (two lanes)
    * - 0x004
      - ``CTRL``
      - RW

@@ -1,7 +1,7 @@
 // Ophelia-RFIT ring-axis and opening-angle fitter, top level
 
 module ophelia #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        ahb_clk,

@@ -58,7 +58,9 @@ module ophelia_input #(
   // products kept modulo 2^34) and unit 1 the vector stage (14 by 12 bits,
   // modulo 2^27). Each product is a Booth tree to carry-save form in one
   // cycle, then a low and a high carry-propagate half in the next two, so an
-  // operation issued in step s can be read in step s + 3.
+  // operation issued in step s can be read in step s + 3. Two more tree rows
+  // take either a constant addend or, to accumulate, the carry-save result
+  // of the operation issued just before.
   localparam int UNITS = 2;
   localparam int MAX_WIDTH = 34;
 
@@ -323,9 +325,8 @@ module ophelia_input #(
   logic [15:0]           unit_operand      [UNITS];
   logic                  unit_negate       [UNITS];
   logic                  unit_issue        [UNITS];
-  logic [MAX_WIDTH-1:0]  unit_add_low      [UNITS];
-  logic [MAX_WIDTH-1:0]  unit_add_high     [UNITS];
-  logic [MAX_WIDTH-1:0]  unit_low_sum      [UNITS];
+  logic                  unit_accumulate   [UNITS];
+  logic [MAX_WIDTH-1:0]  unit_addend       [UNITS];
   logic [MAX_WIDTH-1:0]  unit_product      [UNITS];
   logic                  unit_clk          [UNITS];
 
@@ -334,7 +335,7 @@ module ophelia_input #(
     localparam int LOW = unit_low(unit);
     localparam int HIGH = WIDTH - LOW;
     localparam int DIGITS = unit_digits(unit);
-    localparam int ROWS = DIGITS + 1;
+    localparam int ROWS = DIGITS + 3;
     localparam int LEVELS = tree_levels(ROWS);
 
     // Booth rows
@@ -342,6 +343,8 @@ module ophelia_input #(
     // the last one gets a row of its own.
     logic [WIDTH-1:0] multiplicand;
     logic [WIDTH-1:0] booth_rows [ROWS];
+    logic [WIDTH-1:0] tree_sum;
+    logic [WIDTH-1:0] tree_carry;
 
     assign multiplicand = WIDTH'(unit_multiplicand[unit]);
 
@@ -369,6 +372,13 @@ module ophelia_input #(
       end
       booth_rows[DIGITS] = '0;
       booth_rows[DIGITS][2*DIGITS - 2] = negative[DIGITS-1];
+      if (unit_accumulate[unit]) begin
+        booth_rows[DIGITS + 1] = tree_sum;
+        booth_rows[DIGITS + 2] = tree_carry;
+      end else begin
+        booth_rows[DIGITS + 1] = unit_addend[unit][WIDTH-1:0];
+        booth_rows[DIGITS + 2] = '0;
+      end
     end
 
     // Carry-save tree
@@ -378,7 +388,9 @@ module ophelia_input #(
       logic [WIDTH-1:0] rows [COUNT];
 
       if (level == 0) begin : g_first
-        assign rows = booth_rows;
+        for (genvar row = 0; row < ROWS; row++) begin : g_row
+          assign rows[row] = booth_rows[row];
+        end
       end else begin : g_next
         localparam int BEFORE = rows_after(ROWS, level - 1);
         localparam int MERGED = BEFORE / 3;
@@ -402,12 +414,12 @@ module ophelia_input #(
     end
 
     // Pipeline
+    // Only the product must hold between operations. The tree and low-half
+    // registers are read in the cycle after they load.
     logic             low_valid;
     logic             high_valid;
-    logic [WIDTH-1:0] tree_sum;
-    logic [WIDTH-1:0] tree_carry;
     logic [LOW-1:0]   low_sum;
-    logic [1:0]       low_carry;
+    logic             low_carry;
     logic [HIGH-1:0]  high_partial;
     logic [WIDTH-1:0] product;
 
@@ -422,39 +434,37 @@ module ophelia_input #(
     end
 
     always_ff @(posedge unit_clk[unit]) begin
-      if (unit_issue[unit]) begin
-        tree_sum <= g_level[LEVELS].rows[0];
-        tree_carry <= g_level[LEVELS].rows[1];
-      end
-      if (low_valid) begin
-        {low_carry, low_sum} <= (LOW+2)'(tree_sum[LOW-1:0]) + (LOW+2)'(tree_carry[LOW-1:0]) + (LOW+2)'(unit_add_low[unit][LOW-1:0]);
-        high_partial <= tree_sum[WIDTH-1:LOW] + tree_carry[WIDTH-1:LOW];
-      end
+      tree_sum <= g_level[LEVELS].rows[0];
+      tree_carry <= g_level[LEVELS].rows[1];
+      {low_carry, low_sum} <= (LOW+1)'(tree_sum[LOW-1:0]) + (LOW+1)'(tree_carry[LOW-1:0]);
+      high_partial <= tree_sum[WIDTH-1:LOW] + tree_carry[WIDTH-1:LOW];
       if (high_valid) begin
-        product <= {high_partial + unit_add_high[unit][WIDTH-1:LOW] + HIGH'(low_carry), low_sum};
+        product <= {high_partial + HIGH'(low_carry), low_sum};
       end
     end
 
-    assign unit_low_sum[unit] = MAX_WIDTH'(low_sum);
     assign unit_product[unit] = MAX_WIDTH'(signed'(product));
   end
 
   // Norm stage
   // Steps, with products issued in 0, 1, 5, 8 and 11:
-  //   0, 1   d_a * d_a, then d_b * d_b accumulated onto it (s)
+  //   0, 1   the squares of the two axes other than m, summed (s)
   //   4      clamp s, look up t1 and i * t1
   //   5      f * t1 + (i * t1 << 14), whose bits 31:20 are e = t2 - 65536
+  //   6      look up r0
   //   8      r0 * -e + (r0 << 17), which is r0 * t3
   //   11     r1 * S
   //   14     k = (S * r1) >>> 16 is ready for the vector stage
-  localparam logic [3:0] NORM_LAST = 4'd14;
+  localparam int NORM_LAST = 14;
 
   logic               norm_busy;
-  logic [3:0]         norm_step;
+  logic [NORM_LAST:0] norm_step;
   logic               norm_handoff;
   logic signed [11:0] norm_d [3];
   logic [11:0]        norm_q;
   logic [1:0]         norm_axis;
+  logic               square_y_first;
+  logic               square_y_second;
   logic [20:0]        norm_scale;
   logic [16:0]        norm_factor;
   logic [19:0]        norm_addend;
@@ -489,7 +499,7 @@ module ophelia_input #(
 
   assign norm_product = unit_product[0];
   assign norm_square = norm_product[23:0];
-  assign norm_handoff = norm_busy && norm_step == NORM_LAST && vector_free;
+  assign norm_handoff = norm_step[NORM_LAST] && vector_free;
   assign norm_load = pending && (!norm_busy || norm_handoff);
 
   always_comb begin
@@ -509,11 +519,12 @@ module ophelia_input #(
     end else begin
       if (norm_load) begin
         norm_busy <= 1'b1;
-        norm_step <= '0;
+        norm_step <= (NORM_LAST+1)'(1);
       end else if (norm_handoff) begin
         norm_busy <= 1'b0;
-      end else if (norm_busy && norm_step != NORM_LAST) begin
-        norm_step <= norm_step + 4'd1;
+        norm_step <= '0;
+      end else if (!norm_step[NORM_LAST]) begin
+        norm_step <= norm_step << 1;
       end
     end
   end
@@ -532,60 +543,62 @@ module ophelia_input #(
       end
       norm_q <= hitbuf_write_data[21:10];
       norm_axis <= load_axis;
+      square_y_first <= load_axis == 2'd0;
+      square_y_second <= load_axis == 2'd2;
     end
-    case (norm_step)
-      4'd4: begin
-        norm_scale <= clamped;
-        norm_factor <= square_table[clamped[20:14]];
-        norm_addend <= scaled_table[clamped[20:14]][19:0];
-      end
-      4'd6: begin
-        norm_factor <= seed_table[norm_scale[20:14]];
-      end
-      4'd8: begin
-        norm_addend <= {seed_table[norm_scale[20:14]], 3'd0};
-      end
-      default: begin
-      end
-    endcase
+    if (norm_step[4]) begin
+      norm_scale <= clamped;
+      norm_factor <= square_table[clamped[20:14]];
+      norm_addend <= scaled_table[clamped[20:14]][19:0];
+    end
+    if (norm_step[6]) begin
+      norm_factor <= seed_table[norm_scale[20:14]];
+      norm_addend <= {seed_table[norm_scale[20:14]], 3'd0};
+    end
   end
 
   // Norm operands
-  logic [1:0] norm_first;
-  logic [1:0] norm_second;
+  // s squares the two axes other than m, y with x or z, or x with z. Two
+  // flags set at load pick them, to keep the axis decode off this path.
+  logic [1:0]         norm_first;
+  logic [1:0]         norm_second;
+  logic signed [11:0] square_first;
+  logic signed [11:0] square_second;
 
   assign norm_first = (norm_axis == 2'd2) ? 2'd0 : norm_axis + 2'd1;
   assign norm_second = (norm_axis == 2'd0) ? 2'd2 : norm_axis - 2'd1;
+  assign square_first = square_y_first ? norm_d[1] : norm_d[0];
+  assign square_second = square_y_second ? norm_d[1] : norm_d[2];
 
   always_comb begin
     unit_issue[0] = 1'b0;
     unit_negate[0] = 1'b0;
-    unit_multiplicand[0] = 18'(norm_d[norm_first]);
-    unit_operand[0] = 16'(norm_d[norm_first]);
-    unit_add_low[0] = '0;
-    unit_add_high[0] = '0;
+    unit_multiplicand[0] = 18'(square_first);
+    unit_operand[0] = 16'(square_first);
+    unit_accumulate[0] = norm_step[1];
+    unit_addend[0] = {norm_addend, 14'd0};
     if (norm_busy) begin
-      case (norm_step)
-        4'd0: begin
+      unique case (1'b1)
+        norm_step[0]: begin
           unit_issue[0] = 1'b1;
         end
-        4'd1: begin
+        norm_step[1]: begin
           unit_issue[0] = 1'b1;
-          unit_multiplicand[0] = 18'(norm_d[norm_second]);
-          unit_operand[0] = 16'(norm_d[norm_second]);
+          unit_multiplicand[0] = 18'(square_second);
+          unit_operand[0] = 16'(square_second);
         end
-        4'd5: begin
+        norm_step[5]: begin
           unit_issue[0] = 1'b1;
           unit_multiplicand[0] = 18'(norm_factor);
           unit_operand[0] = 16'(norm_scale[13:0]);
         end
-        4'd8: begin
+        norm_step[8]: begin
           unit_issue[0] = 1'b1;
           unit_negate[0] = 1'b1;
           unit_multiplicand[0] = 18'(norm_factor);
           unit_operand[0] = 16'($signed(norm_product[31:20]));
         end
-        4'd11: begin
+        norm_step[11]: begin
           unit_issue[0] = 1'b1;
           unit_multiplicand[0] = 18'(norm_product[33:17]);
           unit_operand[0] = 16'($signed(cone_sin));
@@ -593,39 +606,32 @@ module ophelia_input #(
         default: begin
         end
       endcase
-      case (norm_step)
-        4'd2: begin
-          unit_add_low[0] = unit_low_sum[0];
-        end
-        4'd3: begin
-          unit_add_high[0] = norm_product;
-        end
-        4'd6, 4'd9: begin
-          unit_add_low[0] = {norm_addend, 14'd0};
-        end
-        4'd7, 4'd10: begin
-          unit_add_high[0] = {norm_addend, 14'd0};
-        end
-        default: begin
-        end
-      endcase
+    end
+    if (!norm_step[5] && !norm_step[8]) begin
+      unit_addend[0] = '0;
     end
   end
 
   // Vector stage
   // With the smallest axis m and (m, a, b) in cyclic order, w_a = d_b and
   // w_b = -d_a, U_m = 0, V_a = -d_m U_b, V_b = d_m U_a and
-  // V_m = d_a U_b - d_b U_a. Steps, with products issued in 0 to 8:
+  // V_m = d_a U_b - d_b U_a. The stage keeps d and its results in that role
+  // order (m, a, b) and turns them back into x, y, z when the broadcast
+  // register takes them, which keeps the operand selects short. Steps, with
+  // products issued in 0 to 8:
   //   0, 1   k * d_b and -k * d_a (U_a in 3, U_b in 4)
-  //   2, 3   C * d_x and C * d_y (D_x in 5, D_y in 6)
+  //   2, 3   C * d_m and C * d_a (D_m in 5, D_a in 6)
   //   4, 5   d_m * U_a and -d_m * U_b (V_b in 7, V_a in 8)
   //   6, 7   d_a * U_b, then -d_b * U_a accumulated onto it (V_m in 10)
-  //   8      C * d_z (D_z in 11)
-  localparam logic [3:0] VECTOR_LAST = 4'd11;
+  //   8      C * d_b (D_b in 11)
+  localparam int VECTOR_LAST = 11;
+  localparam int M = 0;
+  localparam int A = 1;
+  localparam int B = 2;
 
   logic               vector_busy;
   logic               vector_ready;
-  logic [3:0]         vector_step;
+  logic [VECTOR_LAST:0] vector_step;
   logic               vector_load;
   logic               take;
   logic signed [11:0] vector_d [3];
@@ -633,17 +639,14 @@ module ophelia_input #(
   logic [1:0]         vector_axis;
   logic signed [12:0] vector_k;
   logic signed [12:0] result_d [3];
-  logic signed [13:0] result_u [3];
+  logic signed [13:0] result_u_a;
+  logic signed [13:0] result_u_b;
   logic signed [13:0] result_v [3];
-  logic [1:0]         axis_a;
-  logic [1:0]         axis_b;
   logic [26:0]        vector_product;
   logic signed [13:0] limited;
 
   assign vector_free = !vector_busy && !vector_ready;
   assign vector_load = norm_handoff;
-  assign axis_a = (vector_axis == 2'd2) ? 2'd0 : vector_axis + 2'd1;
-  assign axis_b = (vector_axis == 2'd0) ? 2'd2 : vector_axis - 2'd1;
   assign vector_product = unit_product[1][26:0];
 
   always_comb begin
@@ -666,14 +669,15 @@ module ophelia_input #(
     end else begin
       if (vector_load) begin
         vector_busy <= 1'b1;
-        vector_step <= '0;
-      end else if (vector_busy && vector_step == VECTOR_LAST) begin
+        vector_step <= (VECTOR_LAST+1)'(1);
+      end else if (vector_step[VECTOR_LAST]) begin
         vector_busy <= 1'b0;
-      end else if (vector_busy) begin
-        vector_step <= vector_step + 4'd1;
+        vector_step <= '0;
+      end else begin
+        vector_step <= vector_step << 1;
       end
 
-      if (vector_busy && vector_step == VECTOR_LAST) begin
+      if (vector_step[VECTOR_LAST]) begin
         vector_ready <= 1'b1;
       end else if (take) begin
         vector_ready <= 1'b0;
@@ -690,100 +694,83 @@ module ophelia_input #(
 
   always_ff @(posedge unit_clk[1]) begin
     if (vector_load) begin
-      vector_d <= norm_d;
+      vector_d[M] <= norm_d[norm_axis];
+      vector_d[A] <= norm_d[norm_first];
+      vector_d[B] <= norm_d[norm_second];
       vector_q <= norm_q;
       vector_axis <= norm_axis;
       vector_k <= norm_product[28:16];
     end
-    case (vector_step)
-      4'd3: begin
-        result_u[axis_a] <= limited;
-        result_u[vector_axis] <= '0;
-      end
-      4'd4: begin
-        result_u[axis_b] <= limited;
-      end
-      4'd5: begin
-        result_d[0] <= vector_product[22:10];
-      end
-      4'd6: begin
-        result_d[1] <= vector_product[22:10];
-      end
-      4'd7: begin
-        result_v[axis_b] <= limited;
-      end
-      4'd8: begin
-        result_v[axis_a] <= limited;
-      end
-      4'd10: begin
-        result_v[vector_axis] <= limited;
-      end
-      4'd11: begin
-        result_d[2] <= vector_product[22:10];
-      end
-      default: begin
-      end
-    endcase
+    if (vector_step[3]) begin
+      result_u_a <= limited;
+    end
+    if (vector_step[4]) begin
+      result_u_b <= limited;
+    end
+    if (vector_step[5]) begin
+      result_d[M] <= vector_product[22:10];
+    end
+    if (vector_step[6]) begin
+      result_d[A] <= vector_product[22:10];
+    end
+    if (vector_step[7]) begin
+      result_v[B] <= limited;
+    end
+    if (vector_step[8]) begin
+      result_v[A] <= limited;
+    end
+    if (vector_step[10]) begin
+      result_v[M] <= limited;
+    end
+    if (vector_step[11]) begin
+      result_d[B] <= vector_product[22:10];
+    end
   end
 
   // Vector operands
   always_comb begin
-    unit_issue[1] = 1'b0;
+    unit_issue[1] = |vector_step[8:0];
     unit_negate[1] = 1'b0;
     unit_multiplicand[1] = 18'(vector_k);
-    unit_operand[1] = 16'(vector_d[axis_b]);
-    unit_add_low[1] = '0;
-    unit_add_high[1] = '0;
-    if (vector_busy) begin
-      case (vector_step)
-        4'd0: begin
-          unit_issue[1] = 1'b1;
-        end
-        4'd1: begin
-          unit_issue[1] = 1'b1;
-          unit_negate[1] = 1'b1;
-          unit_operand[1] = 16'(vector_d[axis_a]);
-        end
-        4'd2, 4'd3, 4'd8: begin
-          unit_issue[1] = 1'b1;
-          unit_multiplicand[1] = 18'($signed(cone_cos));
-          unit_operand[1] = 16'(vector_d[(vector_step == 4'd2) ? 0 : (vector_step == 4'd3) ? 1 : 2]);
-        end
-        4'd4: begin
-          unit_issue[1] = 1'b1;
-          unit_multiplicand[1] = 18'(result_u[axis_a]);
-          unit_operand[1] = 16'(vector_d[vector_axis]);
-        end
-        4'd5: begin
-          unit_issue[1] = 1'b1;
-          unit_negate[1] = 1'b1;
-          unit_multiplicand[1] = 18'(result_u[axis_b]);
-          unit_operand[1] = 16'(vector_d[vector_axis]);
-        end
-        4'd6: begin
-          unit_issue[1] = 1'b1;
-          unit_multiplicand[1] = 18'(result_u[axis_b]);
-          unit_operand[1] = 16'(vector_d[axis_a]);
-        end
-        4'd7: begin
-          unit_issue[1] = 1'b1;
-          unit_negate[1] = 1'b1;
-          unit_multiplicand[1] = 18'(result_u[axis_a]);
-        end
-        default: begin
-        end
-      endcase
-      case (vector_step)
-        4'd8: begin
-          unit_add_low[1] = unit_low_sum[1];
-        end
-        4'd9: begin
-          unit_add_high[1] = MAX_WIDTH'(vector_product);
-        end
-        default: begin
-        end
-      endcase
-    end
+    unit_operand[1] = 16'(vector_d[B]);
+    unit_accumulate[1] = vector_step[7];
+    unit_addend[1] = '0;
+    unique case (1'b1)
+      vector_step[1]: begin
+        unit_negate[1] = 1'b1;
+        unit_operand[1] = 16'(vector_d[A]);
+      end
+      vector_step[2]: begin
+        unit_multiplicand[1] = 18'($signed(cone_cos));
+        unit_operand[1] = 16'(vector_d[M]);
+      end
+      vector_step[3]: begin
+        unit_multiplicand[1] = 18'($signed(cone_cos));
+        unit_operand[1] = 16'(vector_d[A]);
+      end
+      vector_step[4]: begin
+        unit_multiplicand[1] = 18'(result_u_a);
+        unit_operand[1] = 16'(vector_d[M]);
+      end
+      vector_step[5]: begin
+        unit_negate[1] = 1'b1;
+        unit_multiplicand[1] = 18'(result_u_b);
+        unit_operand[1] = 16'(vector_d[M]);
+      end
+      vector_step[6]: begin
+        unit_multiplicand[1] = 18'(result_u_b);
+        unit_operand[1] = 16'(vector_d[A]);
+      end
+      vector_step[7]: begin
+        unit_negate[1] = 1'b1;
+        unit_multiplicand[1] = 18'(result_u_a);
+      end
+      vector_step[8]: begin
+        unit_multiplicand[1] = 18'($signed(cone_cos));
+      end
+      default: begin
+      end
+    endcase
   end
 
   // Broadcast register
@@ -821,11 +808,22 @@ module ophelia_input #(
     end
   end
 
+  // Role order back to x, y, z
   always_ff @(posedge basis_clk) begin
     for (int i = 0; i < 3; i++) begin
-      broadcast_d[13*i +: 13] <= result_d[i];
-      broadcast_u[14*i +: 14] <= result_u[i];
-      broadcast_v[14*i +: 14] <= result_v[i];
+      if (2'(i) == vector_axis) begin
+        broadcast_d[13*i +: 13] <= result_d[M];
+        broadcast_u[14*i +: 14] <= '0;
+        broadcast_v[14*i +: 14] <= result_v[M];
+      end else if (2'(i) == ((vector_axis == 2'd2) ? 2'd0 : vector_axis + 2'd1)) begin
+        broadcast_d[13*i +: 13] <= result_d[A];
+        broadcast_u[14*i +: 14] <= result_u_a;
+        broadcast_v[14*i +: 14] <= result_v[A];
+      end else begin
+        broadcast_d[13*i +: 13] <= result_d[B];
+        broadcast_u[14*i +: 14] <= result_u_b;
+        broadcast_v[14*i +: 14] <= result_v[B];
+      end
     end
     broadcast_weight <= {1'b0, vector_q};
   end

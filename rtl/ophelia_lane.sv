@@ -315,7 +315,9 @@ module ophelia_lane #(
       logic [PRODUCT-1:0] rows [COUNT];
 
       if (level == 0) begin : g_first
-        assign rows = product_rows[i];
+        for (genvar row = 0; row < ROWS; row++) begin : g_row
+          assign rows[row] = product_rows[i][row];
+        end
       end else begin : g_next
         localparam int BEFORE = rows_after(level - 1);
         localparam int MERGED = BEFORE / 3;

@@ -413,11 +413,12 @@ module ophelia_refine (
   // bits of the next row of the same component. The three top digits have no
   // next row and add theirs beside the constant in row 18.
   function automatic logic [45:0] dot_product(
-    input logic [2:0][5:0]  one,
-    input logic [2:0][5:0]  two,
-    input logic [2:0][5:0]  negative,
-    input logic [2:0][11:0] axis
+    input logic [17:0] one,
+    input logic [17:0] two,
+    input logic [17:0] negative,
+    input logic [35:0] axis
   );
+    logic [17:0] previous_negative;
     logic [12:0] multiplicand;
     logic [12:0] pattern;
     logic [1:0]  top_ones;
@@ -429,18 +430,16 @@ module ophelia_refine (
     logic [22:0] level5 [3];
 
     // Booth rows
+    previous_negative = (negative << 1) & 18'b111110_111110_111110;
     for (int i = 0; i < 3; i++) begin
-      multiplicand = {axis[i][11], axis[i]};
+      multiplicand = {axis[12*i+11], axis[12*i +: 12]};
       for (int k = 0; k < 6; k++) begin
-        pattern = (one[i][k] ? multiplicand : 13'd0) | (two[i][k] ? {multiplicand[11:0], 1'b0} : 13'd0);
-        pattern = pattern ^ {13{negative[i][k]}};
-        rows[6*i+k] = 23'({~pattern[12], pattern[11:0]}) << (2 * k);
-      end
-      for (int k = 1; k < 6; k++) begin
-        rows[6*i+k][2*k-2] = negative[i][k-1];
+        pattern = (one[6*i+k] ? multiplicand : 13'd0) | (two[6*i+k] ? {multiplicand[11:0], 1'b0} : 13'd0);
+        pattern = pattern ^ {13{negative[6*i+k]}};
+        rows[6*i+k] = (23'({~pattern[12], pattern[11:0]}) << (2 * k)) | ((23'(previous_negative[6*i+k]) << (2 * k)) >> 2);
       end
     end
-    top_ones = 2'(negative[0][5]) + 2'(negative[1][5]) + 2'(negative[2][5]);
+    top_ones = 2'(negative[5]) + 2'(negative[11]) + 2'(negative[17]);
     rows[18] = {10'd0, 1'b1, top_ones, 10'd0};
 
     // Reduction, 19 rows to 2
@@ -469,9 +468,21 @@ module ophelia_refine (
   endfunction
 
   // Distance |c - T| as {negative, f} with f = |c - T| - negative
-  function automatic logic [13:0] distance(input logic signed [12:0] cosine, input logic signed [11:0] trial);
-    logic signed [13:0] difference;
-    difference = 14'(cosine) - 14'(trial);
+  // The upper seven bits of c - T are formed for both carries out of the
+  // lower seven and then picked, which halves the carry chain.
+  function automatic logic [13:0] distance(input logic [12:0] cosine, input logic [11:0] trial);
+    logic [13:0] minuend;
+    logic [13:0] inverted_trial;
+    logic [7:0]  low;
+    logic [6:0]  high_carry_in;
+    logic [6:0]  high_no_carry;
+    logic [13:0] difference;
+    minuend = {cosine[12], cosine};
+    inverted_trial = ~{{2{trial[11]}}, trial};
+    low = {1'b0, minuend[6:0]} + {1'b0, inverted_trial[6:0]} + 8'd1;
+    high_carry_in = minuend[13:7] + inverted_trial[13:7] + 7'd1;
+    high_no_carry = minuend[13:7] + inverted_trial[13:7];
+    difference = {low[7] ? high_carry_in : high_no_carry, low[6:0]};
     return {difference[13], difference[12:0] ^ {13{difference[13]}}};
   endfunction
 
@@ -479,14 +490,14 @@ module ophelia_refine (
   // The test |c - T| <= limit is the carry out of limit + ~f + ~negative,
   // which saves forming the absolute value.
   function automatic logic [2:0] kernel_code(
-    input logic [12:0]      folded,
-    input logic             negative,
-    input logic [3:0][11:0] limit,
-    input logic [3:0]       open
+    input logic [12:0] folded,
+    input logic        negative,
+    input logic [47:0] limit,
+    input logic [3:0]  open
   );
     logic [3:0] passed;
     for (int k = 0; k < 4; k++) begin
-      passed[k] = open[k] && 1'(({2'b00, limit[k]} + {1'b0, ~folded} + 14'(!negative)) >> 13);
+      passed[k] = open[k] && 1'(({2'b00, limit[12*k +: 12]} + {1'b0, ~folded} + 14'(!negative)) >> 13);
     end
     return {passed[0], passed[2], passed[3] || (passed[1] && !passed[2])};
   endfunction
@@ -616,62 +627,58 @@ module ophelia_refine (
   assign pass_bin = peak_bin[13*step[2:1] +: 13];
   assign pass_sin = zenith_sin(pass_bin[12:7]);
 
-  logic [PEAKS-1:0][2:0][11:0] axis;
-  logic [PEAKS-1:0][12:0]      cosine;
+  logic [PEAKS*36-1:0] axis;
+  logic [PEAKS*13-1:0] cosine;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PEAKS; p++) begin
       if (axis_pass && !step[0] && step[2:1] == 2'(p)) begin
-        axis[p][0] <= azimuth_cos(pass_bin[6:0]);
-        axis[p][1] <= azimuth_sin(pass_bin[6:0]);
-        axis[p][2] <= {pass_bin[12:7], 5'd0} - 12'd1008;
+        axis[36*p +: 12] <= azimuth_cos(pass_bin[6:0]);
+        axis[36*p+12 +: 12] <= azimuth_sin(pass_bin[6:0]);
+        axis[36*p+24 +: 12] <= {pass_bin[12:7], 5'd0} - 12'd1008;
       end
       if (axis_write && write_pass[2:1] == 2'(p)) begin
-        axis[p][write_pass[0]] <= cosine[p][11:0];
+        axis[36*p+12*write_pass[0] +: 12] <= cosine[13*p +: 12];
       end
     end
   end
 
   // Hit stage
-  logic [2:0][11:0] multiplier_input;
-  logic [2:0][5:0]  hit_one;
-  logic [2:0][5:0]  hit_two;
-  logic [2:0][5:0]  hit_negative;
-  logic [11:0]      hit_charge;
-  logic             hit_valid;
+  logic [35:0] multiplier_input;
+  logic [17:0] hit_one;
+  logic [17:0] hit_two;
+  logic [17:0] hit_negative;
+  logic [11:0] hit_charge;
+  logic        hit_valid;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      multiplier_input[i] = hitbuf_read_data[46-12*i +: 12];
-    end
+    multiplier_input = hitbuf_read_data[57:22];
     if (axis_pass) begin
-      multiplier_input[0] = step[0] ? 12'd0 : pass_sin;
-      multiplier_input[1] = step[0] ? pass_sin : 12'd0;
-      multiplier_input[2] = 12'd0;
+      multiplier_input = step[0] ? {12'd0, pass_sin, 12'd0} : {pass_sin, 24'd0};
     end
   end
 
   always_ff @(posedge pipe_clk) begin
     for (int i = 0; i < 3; i++) begin
       for (int k = 0; k < 6; k++) begin
-        {hit_negative[i][k], hit_two[i][k], hit_one[i][k]} <= booth_digit(3'({multiplier_input[i], 1'b0} >> (2 * k)));
+        {hit_negative[6*i+k], hit_two[6*i+k], hit_one[6*i+k]} <= booth_digit(3'({multiplier_input[24-12*i +: 12], 1'b0} >> (2 * k)));
       end
     end
     hit_charge <= hitbuf_read_data[21:10];
   end
 
   // Product and cosine stages
-  logic [PEAKS-1:0][22:0] product_sum;
-  logic [PEAKS-1:0][22:0] product_carry;
-  logic [11:0]            product_charge;
-  logic                   product_valid;
-  logic [11:0]            cosine_charge;
-  logic                   cosine_valid;
+  logic [PEAKS*23-1:0] product_sum;
+  logic [PEAKS*23-1:0] product_carry;
+  logic [11:0]         product_charge;
+  logic                product_valid;
+  logic [11:0]         cosine_charge;
+  logic                cosine_valid;
 
   always_ff @(posedge pipe_clk) begin
     for (int p = 0; p < PEAKS; p++) begin
-      {product_carry[p], product_sum[p]} <= dot_product(hit_one, hit_two, hit_negative, axis[p]);
-      cosine[p] <= 13'((product_sum[p] + product_carry[p]) >> 10);
+      {product_carry[23*p +: 23], product_sum[23*p +: 23]} <= dot_product(hit_one, hit_two, hit_negative, axis[36*p +: 36]);
+      cosine[13*p +: 13] <= 13'((product_sum[23*p +: 23] + product_carry[23*p +: 23]) >> 10);
     end
     product_charge <= hit_charge;
     cosine_charge <= product_charge;
@@ -680,20 +687,20 @@ module ophelia_refine (
   // Distance and kernel stages
   // Level k passes when |c - T| < W >> k. We test |c - T| <= limit with limit
   // (W >> k) - 1, and open clears the level when W >> k is zero.
-  logic [PEAKS-1:0][TRIALS-1:0][12:0] distance_folded;
-  logic [PEAKS-1:0][TRIALS-1:0]       distance_negative;
-  logic [11:0]                        distance_charge;
-  logic                               distance_valid;
-  logic [3:0][11:0]                   kernel_limit;
-  logic [3:0]                         kernel_open;
-  logic [PEAKS-1:0][TRIALS-1:0]       kernel_hit;
-  logic [PEAKS-1:0][TRIALS-1:0][1:0]  kernel_shift;
-  logic [11:0]                        kernel_charge;
+  logic [PEAKS*TRIALS*13-1:0] distance_folded;
+  logic [PEAKS*TRIALS-1:0]    distance_negative;
+  logic [11:0]                distance_charge;
+  logic                       distance_valid;
+  logic [47:0]                kernel_limit;
+  logic [3:0]                 kernel_open;
+  logic [PEAKS*TRIALS-1:0]    kernel_hit;
+  logic [PEAKS*TRIALS*2-1:0]  kernel_shift;
+  logic [11:0]                kernel_charge;
 
   always_ff @(posedge pipe_clk) begin
     for (int p = 0; p < PEAKS; p++) begin
       for (int j = 0; j < TRIALS; j++) begin
-        {distance_negative[p][j], distance_folded[p][j]} <= distance(cosine[p], trial_cos[12*j +: 12]);
+        {distance_negative[TRIALS*p+j], distance_folded[13*(TRIALS*p+j) +: 13]} <= distance(cosine[13*p +: 13], trial_cos[12*j +: 12]);
       end
     end
     distance_charge <= cosine_charge;
@@ -701,13 +708,11 @@ module ophelia_refine (
 
   always_ff @(posedge pipe_clk) begin
     for (int k = 0; k < 4; k++) begin
-      kernel_limit[k] <= ((kernel_width >> k) - 12'd1) & (12'hFFF >> k);
+      kernel_limit[12*k +: 12] <= ((kernel_width >> k) - 12'd1) & (12'hFFF >> k);
       kernel_open[k] <= (kernel_width >> k) != 12'd0;
     end
-    for (int p = 0; p < PEAKS; p++) begin
-      for (int j = 0; j < TRIALS; j++) begin
-        {kernel_hit[p][j], kernel_shift[p][j]} <= kernel_code(distance_folded[p][j], distance_negative[p][j], kernel_limit, kernel_open);
-      end
+    for (int pair = 0; pair < PEAKS * TRIALS; pair++) begin
+      {kernel_hit[pair], kernel_shift[2*pair +: 2]} <= kernel_code(distance_folded[13*pair +: 13], distance_negative[pair], kernel_limit, kernel_open);
     end
     kernel_charge <= distance_charge;
   end
@@ -733,37 +738,37 @@ module ophelia_refine (
   // flops, to keep the carry chains short. The two replay cycles after the
   // last hit add nothing and settle the carries. There is no reset, because
   // CLEAR after every reset and SEARCH after every event shift zeros in.
-  logic [PEAKS-1:0][TRIALS-1:0][23:0] score;
-  logic [PEAKS-1:0][TRIALS-1:0]       carry_byte1;
-  logic [PEAKS-1:0][TRIALS-1:0]       carry_byte2;
+  logic [PEAKS*TRIALS*24-1:0] score;
+  logic [PEAKS*TRIALS-1:0]    carry_byte1;
+  logic [PEAKS*TRIALS-1:0]    carry_byte2;
 
   always_ff @(posedge score_clk) begin
-    for (int p = 0; p < PEAKS; p++) begin
-      if (shifting) begin
-        score[p] <= score[p] >> 24;
-        carry_byte1[p] <= '0;
-        carry_byte2[p] <= '0;
-      end else begin
-        for (int j = 0; j < TRIALS; j++) begin
-          logic [14:0] addend;
-          addend = (kernel_valid && kernel_hit[p][j]) ? 15'(kernel_charge) << kernel_shift[p][j] : 15'd0;
-          {carry_byte1[p][j], score[p][j][7:0]} <= {1'b0, score[p][j][7:0]} + {1'b0, addend[7:0]};
-          {carry_byte2[p][j], score[p][j][15:8]} <= {1'b0, score[p][j][15:8]} + {2'b0, addend[14:8]} + 9'(carry_byte1[p][j]);
-          score[p][j][23:16] <= score[p][j][23:16] + 8'(carry_byte2[p][j]);
-        end
+    if (shifting) begin
+      for (int p = 0; p < PEAKS; p++) begin
+        score[24*TRIALS*p +: 24*TRIALS] <= score[24*TRIALS*p +: 24*TRIALS] >> 24;
+      end
+      carry_byte1 <= '0;
+      carry_byte2 <= '0;
+    end else begin
+      for (int pair = 0; pair < PEAKS * TRIALS; pair++) begin
+        logic [14:0] addend;
+        addend = (kernel_valid && kernel_hit[pair]) ? 15'(kernel_charge) << kernel_shift[2*pair +: 2] : 15'd0;
+        {carry_byte1[pair], score[24*pair +: 8]} <= {1'b0, score[24*pair +: 8]} + {1'b0, addend[7:0]};
+        {carry_byte2[pair], score[24*pair+8 +: 8]} <= {1'b0, score[24*pair+8 +: 8]} + {2'b0, addend[14:8]} + 9'(carry_byte1[pair]);
+        score[24*pair+16 +: 8] <= score[24*pair+16 +: 8] + 8'(carry_byte2[pair]);
       end
     end
   end
 
   // Best angle
-  logic [PEAKS-1:0][23:0] best_value;
-  logic [PEAKS-1:0][3:0]  best_angle;
+  logic [PEAKS*24-1:0] best_value;
+  logic [PEAKS*4-1:0]  best_angle;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PEAKS; p++) begin
-      if (state == SEARCH && (step == 4'd0 || score[p][0] > best_value[p])) begin
-        best_value[p] <= score[p][0];
-        best_angle[p] <= step;
+      if (state == SEARCH && (step == 4'd0 || score[24*TRIALS*p +: 24] > best_value[24*p +: 24])) begin
+        best_value[24*p +: 24] <= score[24*TRIALS*p +: 24];
+        best_angle[4*p +: 4] <= step;
       end
     end
   end
@@ -796,8 +801,8 @@ module ophelia_refine (
 
   always_ff @(posedge clk) begin
     if (load_beat) begin
-      res_data <= {peak_bin[13*next_beat +: 13], peak_count[16*next_beat +: 16], best_angle[next_beat],
-                   best_value[next_beat], event_number};
+      res_data <= {peak_bin[13*next_beat +: 13], peak_count[16*next_beat +: 16], best_angle[4*next_beat +: 4],
+                   best_value[24*next_beat +: 24], event_number};
     end
   end
 

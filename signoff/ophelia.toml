@@ -1,10 +1,13 @@
 include = "signoff/ophelia.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/ophelia"
+
 [files]
-synth = "build/ophelia/1_synth.v"
-odb = "build/ophelia/6_final.odb"
-gds = "build/ophelia/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
