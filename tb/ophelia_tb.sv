@@ -5,7 +5,7 @@
 module ophelia_tb;
 
   // The case files are generated for the LANES of the RTL build, and ID[7:0] must match it
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   localparam real AHB_PERIOD = 20.0;
   localparam real DRIVE_DELAY = 1.0;
@@ -71,8 +71,8 @@ module ophelia_tb;
   // Design under test
   logic        clk = 1'b0;
   logic        ahb_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        ahb_resetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        ahb_resetn = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = 8'h00;
@@ -146,7 +146,7 @@ module ophelia_tb;
     if (errors >= ERROR_LIMIT) stop_run();
   endfunction
 
-  // Register map helpers
+  // Register map functions
   function automatic bit is_trial(logic [11:0] addr);
     return addr >= REG_TRIAL && addr < REG_TRIAL + 12'h040 && addr[1:0] == 2'b00;
   endfunction
@@ -347,6 +347,9 @@ module ophelia_tb;
   logic [63:0] res_data_waiting = 64'h0;
   logic res_last_waiting = 1'b0;
   bit unexpected_reported = 1'b0;
+  longint ready_low_due = -1;
+  longint ready_high_due = -1;
+  bit hold_may_be_set = 1'b0;
 
   function automatic void append_beats(int first, int last);
     for (int i = first; i <= last; i++) begin
@@ -386,6 +389,9 @@ module ophelia_tb;
     unexpected_reported = 1'b0;
     last_beat_stalled = 1'b0;
     ready_stretch = 0;
+    ready_low_due = -1;
+    ready_high_due = -1;
+    hold_may_be_set = 1'b0;
   endfunction
 
   function automatic void sample_core();
@@ -396,12 +402,16 @@ module ophelia_tb;
     if (!core_checks_on) return;
 
     if (!rst_n) begin
-      if (hit_ready !== 1'b0 || res_valid !== 1'b0) fail("hit_ready or res_valid high while rst_n is low");
+      if ($realtime > core_reset_time && (hit_ready !== 1'b0 || res_valid !== 1'b0)) fail("hit_ready or res_valid high while rst_n is low");
       res_waiting = 1'b0;
       return;
     end
 
     if (results_pending > 0 && hit_ready) fail("hit_ready high before the fourth result beat was taken");
+    if (cycle == ready_low_due && hit_ready) fail("hit_ready high in the cycle after a taken hit beat");
+    if (cycle == ready_high_due && !hold_may_be_set && hit_ready !== 1'b1) begin
+      fail("hit_ready not high in the second cycle after the fourth result beat");
+    end
     if (results_pending > 0 && !res_ready) ready_low_since_end = 1'b1;
     if (res_waiting && (res_valid !== 1'b1 || res_data !== res_data_waiting || res_last !== res_last_waiting)) begin
       fail($sformatf("result beat changed while waiting: %s last %0d became valid %0d %s last %0d",
@@ -421,6 +431,7 @@ module ophelia_tb;
     beat = stream_beats[stream_next];
     stream_next++;
     hit_taken = 1'b1;
+    ready_low_due = cycle;
     case (beat[63:62])
       2'd1: begin
         if (!event_open) begin
@@ -472,6 +483,7 @@ module ophelia_tb;
     packet_position = 0;
     last_beat_stalled = 1'b0;
     if (results_pending > 0) results_pending--;
+    ready_high_due = cycle + 1;
     if (end_cycles.size() == 0) begin
       fail("fourth result beat without an accepted end marker");
       return;
@@ -530,7 +542,8 @@ module ophelia_tb;
     endcase
   endfunction
 
-  // Core clock side: outputs are sampled at the falling edge and inputs change just after the rising edge
+  // Outputs are sampled at the falling edge of clk and inputs change just after the rising edge,
+  // which keeps the bench clear of races with the design's gated clocks
   always begin : core_side
     @(negedge clk);
     sample_core();
@@ -567,7 +580,7 @@ module ophelia_tb;
   int op_head = 0;
   int op_tail = 0;
 
-  // Bus state: the master, another slave and the HREADY multiplexer
+  // Master, other slave and HREADY multiplexer
   bit address_active = 1'b0;
   int address_op = 0;
   int data_phase = PHASE_NONE;
@@ -593,7 +606,7 @@ module ophelia_tb;
     resp_sampled = ahb_resp;
     rdata_sampled = ahb_rdata;
     if (!ahb_resetn) begin
-      if (ahb_checks_on && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)) begin
+      if (ahb_checks_on && $realtime > ahb_reset_time && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)) begin
         fail("ahb_readyout low or ahb_resp ERROR while ahb_resetn is low");
       end
     end else if (data_phase == PHASE_OURS) begin
@@ -621,6 +634,10 @@ module ophelia_tb;
         op_error[data_op] = resp_sampled;
         op_rdata[data_op] = rdata_sampled;
         op_done_time[data_op] = edge_time;
+        if (op_kind[data_op] == OP_OURS && op_write[data_op] && op_addr[data_op] == REG_CTRL && op_size[data_op] == 3'd2
+            && !op_wdata[data_op][0] && !resp_sampled) begin
+          hold_may_be_set = 1'b0;
+        end
         if (op_kind[data_op] == OP_IDLE && (resp_sampled || op_stalls[data_op] != 0)) begin
           fail($sformatf("IDLE transfer %0d did not get a zero-wait OKAY", data_op));
         end
@@ -700,6 +717,7 @@ module ophelia_tb;
     op_rdata[id] = 32'h0;
     op_stalls[id] = 0;
     op_tail++;
+    if (kind == OP_OURS && write && addr == REG_CTRL && size == 3'd2 && data[0]) hold_may_be_set = 1'b1;
   endtask
 
   task automatic ahb_wait(input int id);
@@ -755,7 +773,7 @@ module ophelia_tb;
     end
   endtask
 
-  // Sequences shared by the runs
+  // Sequences common to the runs
   task automatic wait_core_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -977,6 +995,8 @@ module ophelia_tb;
       if (domain == DOMAIN_CORE) fail($sformatf("access %0d was lost in a core reset", id));
       return;
     end
+    // An answer already on its way may still end OKAY shortly after rst_n falls, since the AHB half
+    // sees the core reset through a synchronizer, so four ahb_clk cycles are allowed for it
     if (!op_error[id]) begin
       if (domain != DOMAIN_AHB && op_accept_time[id] >= reset_time) begin
         fail($sformatf("access %0d, taken while rst_n was low, ended OKAY", id));
@@ -1244,7 +1264,7 @@ module ophelia_tb;
     end
     reg_expect(REG_CTRL, 32'h0);
 
-    // CLIP is reserved: writes are served and ignored
+    // CLIP writes are served and ignored
     reg_write(REG_CLIP, 32'hFFFF_FFFF);
     reg_expect(REG_CLIP, 32'h0);
 
@@ -1408,7 +1428,7 @@ module ophelia_tb;
     power_up(MIN_RESET + real'($urandom_range(40)), MIN_RESET + real'($urandom_range(40)));
     apply_case_config();
 
-    // In mid-event and between result beats; the core and its counters go on
+    // In mid-event and between result beats, with the core running on
     append_case();
     wait_taken(event_first[0] + (event_last[0] - event_first[0]) / 2);
     ahb_reset_in_traffic();
@@ -1502,6 +1522,9 @@ module ophelia_tb;
         default: case_name = test_name;
       endcase
     end
+    // Both resets fall at time zero, so that their asynchronous action comes ahead of the first clock edge
+    rst_n = 1'b0;
+    ahb_resetn = 1'b0;
     ahb_phase = real'($urandom_range(19999)) / 1000.0;
     $display("test %s, case %s, clk period %0.3f ns, ahb_clk phase %0.3f ns", test_name, case_name, clk_period, ahb_phase);
 
