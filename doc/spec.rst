@@ -117,7 +117,7 @@ complete ``d`` to an orthogonal set, and scales them by the cone's sine and
    * ``Vx = sat((dy * Uz - dz * Uy) >>> 10, 14)``,
      ``Vy = sat((dz * Ux - dx * Uz) >>> 10, 14)``,
      ``Vz = sat((dx * Uy - dy * Ux) >>> 10, 14)``
-   * ``D_i = (C * d_i) >>> 10`` (13 bits)
+   * ``D_i = sat((C * d_i) >>> 10, 13)``, which acts only for C = d_i = -2,048
 
 ``D``, ``U`` and ``V`` are broadcast to every lane for the whole hit. The RTL
 may schedule these steps over the hit's cycles as it likes (one shared

@@ -161,7 +161,7 @@ def basis(d, cone_cos, cone_sin):
          sat((dz * ux - dx * uz) >> 10, 14),
          sat((dx * uy - dy * ux) >> 10, 14))
 
-    big_d = tuple((cone_cos * di) >> 10 for di in d)
+    big_d = tuple(sat((cone_cos * di) >> 10, 13) for di in d)
     return big_d, u, v
 
 

@@ -320,7 +320,7 @@ module ophelia_input #(
 
   assign hit_ready = ready && (event_open || !hold);
 
-  // Shared multiplier datapath
+  // Multiplier units
   logic signed [17:0]    unit_multiplicand [UNITS];
   logic [15:0]           unit_operand      [UNITS];
   logic                  unit_negate       [UNITS];
@@ -570,47 +570,20 @@ module ophelia_input #(
   assign square_first = square_y_first ? norm_d[1] : norm_d[0];
   assign square_second = square_y_second ? norm_d[1] : norm_d[2];
 
-  always_comb begin
-    unit_issue[0] = 1'b0;
-    unit_negate[0] = 1'b0;
-    unit_multiplicand[0] = 18'(square_first);
-    unit_operand[0] = 16'(square_first);
-    unit_accumulate[0] = norm_step[1];
-    unit_addend[0] = {norm_addend, 14'd0};
-    if (norm_busy) begin
-      unique case (1'b1)
-        norm_step[0]: begin
-          unit_issue[0] = 1'b1;
-        end
-        norm_step[1]: begin
-          unit_issue[0] = 1'b1;
-          unit_multiplicand[0] = 18'(square_second);
-          unit_operand[0] = 16'(square_second);
-        end
-        norm_step[5]: begin
-          unit_issue[0] = 1'b1;
-          unit_multiplicand[0] = 18'(norm_factor);
-          unit_operand[0] = 16'(norm_scale[13:0]);
-        end
-        norm_step[8]: begin
-          unit_issue[0] = 1'b1;
-          unit_negate[0] = 1'b1;
-          unit_multiplicand[0] = 18'(norm_factor);
-          unit_operand[0] = 16'($signed(norm_product[31:20]));
-        end
-        norm_step[11]: begin
-          unit_issue[0] = 1'b1;
-          unit_multiplicand[0] = 18'(norm_product[33:17]);
-          unit_operand[0] = 16'($signed(cone_sin));
-        end
-        default: begin
-        end
-      endcase
-    end
-    if (!norm_step[5] && !norm_step[8]) begin
-      unit_addend[0] = '0;
-    end
-  end
+  // The steps are one-hot, so each operand is a plain AND-OR of its sources.
+  assign unit_issue[0] = norm_step[0] || norm_step[1] || norm_step[5] || norm_step[8] || norm_step[11];
+  assign unit_negate[0] = norm_step[8];
+  assign unit_accumulate[0] = norm_step[1];
+  assign unit_multiplicand[0] = ({18{norm_step[0]}} & 18'(square_first))
+                              | ({18{norm_step[1]}} & 18'(square_second))
+                              | ({18{norm_step[5] || norm_step[8]}} & 18'(norm_factor))
+                              | ({18{norm_step[11]}} & 18'(norm_product[33:17]));
+  assign unit_operand[0] = ({16{norm_step[0]}} & 16'(square_first))
+                         | ({16{norm_step[1]}} & 16'(square_second))
+                         | ({16{norm_step[5]}} & 16'(norm_scale[13:0]))
+                         | ({16{norm_step[8]}} & 16'($signed(norm_product[31:20])))
+                         | ({16{norm_step[11]}} & 16'($signed(cone_sin)));
+  assign unit_addend[0] = {34{norm_step[5] || norm_step[8]}} & {norm_addend, 14'd0};
 
   // Vector stage
   // With the smallest axis m and (m, a, b) in cyclic order, w_a = d_b and
@@ -644,10 +617,12 @@ module ophelia_input #(
   logic signed [13:0] result_v [3];
   logic [26:0]        vector_product;
   logic signed [13:0] limited;
+  logic signed [12:0] limited_d;
 
   assign vector_free = !vector_busy && !vector_ready;
   assign vector_load = norm_handoff;
   assign vector_product = unit_product[1][26:0];
+  assign limited_d = (vector_product[22] && !vector_product[26]) ? 13'sd4095 : vector_product[22:10];
 
   always_comb begin
     logic signed [16:0] shifted;
@@ -707,11 +682,13 @@ module ophelia_input #(
     if (vector_step[4]) begin
       result_u_b <= limited;
     end
+    // D saturates to the 13 bits that the broadcast carries. Only one
+    // product overflows them, 4096 from C = d_i = -2048.
     if (vector_step[5]) begin
-      result_d[M] <= vector_product[22:10];
+      result_d[M] <= limited_d;
     end
     if (vector_step[6]) begin
-      result_d[A] <= vector_product[22:10];
+      result_d[A] <= limited_d;
     end
     if (vector_step[7]) begin
       result_v[B] <= limited;
@@ -723,55 +700,22 @@ module ophelia_input #(
       result_v[M] <= limited;
     end
     if (vector_step[11]) begin
-      result_d[B] <= vector_product[22:10];
+      result_d[B] <= limited_d;
     end
   end
 
   // Vector operands
-  always_comb begin
-    unit_issue[1] = |vector_step[8:0];
-    unit_negate[1] = 1'b0;
-    unit_multiplicand[1] = 18'(vector_k);
-    unit_operand[1] = 16'(vector_d[B]);
-    unit_accumulate[1] = vector_step[7];
-    unit_addend[1] = '0;
-    unique case (1'b1)
-      vector_step[1]: begin
-        unit_negate[1] = 1'b1;
-        unit_operand[1] = 16'(vector_d[A]);
-      end
-      vector_step[2]: begin
-        unit_multiplicand[1] = 18'($signed(cone_cos));
-        unit_operand[1] = 16'(vector_d[M]);
-      end
-      vector_step[3]: begin
-        unit_multiplicand[1] = 18'($signed(cone_cos));
-        unit_operand[1] = 16'(vector_d[A]);
-      end
-      vector_step[4]: begin
-        unit_multiplicand[1] = 18'(result_u_a);
-        unit_operand[1] = 16'(vector_d[M]);
-      end
-      vector_step[5]: begin
-        unit_negate[1] = 1'b1;
-        unit_multiplicand[1] = 18'(result_u_b);
-        unit_operand[1] = 16'(vector_d[M]);
-      end
-      vector_step[6]: begin
-        unit_multiplicand[1] = 18'(result_u_b);
-        unit_operand[1] = 16'(vector_d[A]);
-      end
-      vector_step[7]: begin
-        unit_negate[1] = 1'b1;
-        unit_multiplicand[1] = 18'(result_u_a);
-      end
-      vector_step[8]: begin
-        unit_multiplicand[1] = 18'($signed(cone_cos));
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign unit_issue[1] = |vector_step[8:0];
+  assign unit_negate[1] = vector_step[1] || vector_step[5] || vector_step[7];
+  assign unit_accumulate[1] = vector_step[7];
+  assign unit_multiplicand[1] = ({18{vector_step[0] || vector_step[1]}} & 18'(vector_k))
+                              | ({18{vector_step[2] || vector_step[3] || vector_step[8]}} & 18'($signed(cone_cos)))
+                              | ({18{vector_step[4] || vector_step[7]}} & 18'(result_u_a))
+                              | ({18{vector_step[5] || vector_step[6]}} & 18'(result_u_b));
+  assign unit_operand[1] = ({16{vector_step[2] || vector_step[4] || vector_step[5]}} & 16'(vector_d[M]))
+                         | ({16{vector_step[1] || vector_step[3] || vector_step[6]}} & 16'(vector_d[A]))
+                         | ({16{vector_step[0] || vector_step[7] || vector_step[8]}} & 16'(vector_d[B]));
+  assign unit_addend[1] = '0;
 
   // Broadcast register
   // The cycle counter runs on a clock that stops with stall, and the basis

@@ -1,11 +1,12 @@
 // Transform lane: one sample of the cone a cycle, from broadcast basis to map update
 
-// Lane LANE takes sample k = LANES * n + LANE in cycle n of a hit. It forms the
-// candidate axis a = D + (CK[k] U + SK[k] V) >>> 10 with one Booth tree an axis
-// (the table constants come already recoded) and a carry-propagate stage,
-// bins a_z directly and a_x, a_y through the CORDIC, and folds the bin into a
-// bank, word and half. Every stage hangs on one clock gate that stops while
-// stall is high, so the whole lane holds and all lanes keep the same latency.
+// Lane LANE takes sample k = LANES * n + LANE in cycle n of a hit. The capture
+// stage recodes the table constants CK[k] and SK[k] into Booth digits, and the
+// next two stages form a = D + (CK[k] U + SK[k] V) >>> 10 as one carry-save
+// tree an axis and a carry-propagate add. a_z gives the zenith bin directly,
+// a_x and a_y go through the CORDIC, and the bin is folded into a bank, word
+// and half. Every stage hangs on one clock gate that stops while stall is
+// high, so the whole lane holds and all lanes keep the same latency.
 module ophelia_lane #(
   parameter int LANES = 4,
   parameter int LANE  = 0
@@ -28,9 +29,9 @@ module ophelia_lane #(
   output logic        busy
 );
 
-  // A product row holds CK U + SK V + 1024 D exactly. |CK| + |SK| <= 1448 and
-  // |U|, |V| <= 8192, so |a| stays below 15,682 and the 16-bit limit of the
-  // CORDIC input never acts.
+  // The tree sums CK U + SK V + 1024 D in 25 bits. |CK| + |SK| <= 1448 and
+  // |U|, |V| <= 8192, so |a| stays below 15,682, 15 bits hold it and the
+  // 16-bit limit at the CORDIC input never acts.
   localparam int PRODUCT = 25;
   localparam int DIGITS = 6;
   localparam int ROWS = 2 * DIGITS + 2;

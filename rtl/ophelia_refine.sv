@@ -1,11 +1,12 @@
 // Refinement: peak axes, hit replay, likelihoods, best angle and result beats
 
-// We turn the four peak bins into axes, replay the stored hits one a cycle
-// and score every peak against the 16 trial cosines in 4 x 16 accumulators.
-// The axes go through the same twelve multipliers as the hit cosines, in
-// eight single-component passes before the first hit arrives. After the last
-// hit the accumulators are shifted out through a running maximum, which also
-// leaves them at zero for the next event, and the four result beats follow.
+// We score the peaks two at a time, so the hit buffer is replayed twice, for
+// peaks 0 and 1 and then for peaks 2 and 3, through six multipliers and
+// 2 x 16 accumulators. Before each replay the two peak bins become axes on
+// the same multipliers, one component a cycle, and after it the accumulators
+// are shifted out through a running maximum, which leaves them at zero. The
+// first replay's best angles are set aside, and the four result beats go out
+// after the second.
 
 module ophelia_refine (
   input  logic             clk,
@@ -31,7 +32,7 @@ module ophelia_refine (
   output logic             result_done
 );
 
-  localparam int PEAKS  = 4;
+  localparam int SLOTS  = 2;
   localparam int TRIALS = 16;
 
   typedef enum logic [2:0] {
@@ -505,6 +506,7 @@ module ophelia_refine (
   // Sequencer
   state_t     state;
   logic [3:0] step;
+  logic       second_pass;
   logic [7:0] replay_pipe;
   logic       replay_busy;
   logic       shifting;
@@ -516,6 +518,7 @@ module ophelia_refine (
     if (!rst_n) begin
       state <= CLEAR;
       step <= '0;
+      second_pass <= 1'b0;
     end else begin
       case (state)
         CLEAR: begin
@@ -531,7 +534,7 @@ module ophelia_refine (
         end
         AXES: begin
           step <= step + 4'd1;
-          if (step == 4'd10) begin
+          if (step == 4'd6) begin
             state <= REPLAY;
           end
         end
@@ -544,7 +547,8 @@ module ophelia_refine (
         SEARCH: begin
           step <= step + 4'd1;
           if (step == 4'd15) begin
-            state <= SEND;
+            state <= second_pass ? SEND : AXES;
+            second_pass <= !second_pass;
           end
         end
         default: begin
@@ -562,7 +566,7 @@ module ophelia_refine (
   end
 
   // Hit buffer replay
-  // The first read goes out at AXES step 8, so hit 0 reaches the hit stage at
+  // The first read goes out at AXES step 4, so hit 0 reaches the hit stage at
   // the edge that writes the last axis component. Bit k of replay_pipe is set
   // k + 1 cycles after a read, and bit 1 marks the cycle that holds its data.
   logic [9:0] last_hit;
@@ -576,7 +580,7 @@ module ophelia_refine (
       replay_pipe <= '0;
     end else begin
       replay_pipe <= {replay_pipe[6:0], hitbuf_read};
-      if (state == AXES && step == 4'd7) begin
+      if (state == AXES && step == 4'd3) begin
         hitbuf_read <= (hit_count != 10'd0);
         hitbuf_read_addr <= '0;
       end else if (hitbuf_read) begin
@@ -613,31 +617,33 @@ module ophelia_refine (
   );
 
   // Axis passes
-  // Pass s (AXES step s, 0 to 7) puts ZS of peak s/2 into the x or y input, so
-  // the cosine stage returns px or py of that peak three cycles later.
+  // Pass s (AXES step s, 0 to 3) puts ZS of slot s/2 into the x or y input, so
+  // the cosine stage returns px or py of that slot's peak three cycles later.
+  // Both passes of a slot load its table values, which are the same.
+  // Slot s scores peak s in the first replay and peak s + 2 in the second.
   logic        axis_pass;
   logic        axis_write;
-  logic [2:0]  write_pass;
+  logic [1:0]  write_pass;
   logic [12:0] pass_bin;
   logic [11:0] pass_sin;
 
-  assign axis_pass = (state == AXES) && !step[3];
+  assign axis_pass = (state == AXES) && (step < 4'd4);
   assign axis_write = (state == AXES) && (step >= 4'd3);
-  assign write_pass = 3'(step - 4'd3);
-  assign pass_bin = peak_bin[13*step[2:1] +: 13];
+  assign write_pass = 2'(step - 4'd3);
+  assign pass_bin = peak_bin[13*{second_pass, step[1]} +: 13];
   assign pass_sin = zenith_sin(pass_bin[12:7]);
 
-  logic [PEAKS*36-1:0] axis;
-  logic [PEAKS*13-1:0] cosine;
+  logic [SLOTS*36-1:0] axis;
+  logic [SLOTS*13-1:0] cosine;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PEAKS; p++) begin
-      if (axis_pass && !step[0] && step[2:1] == 2'(p)) begin
+    for (int p = 0; p < SLOTS; p++) begin
+      if (axis_pass && step[1] == 1'(p)) begin
         axis[36*p +: 12] <= azimuth_cos(pass_bin[6:0]);
         axis[36*p+12 +: 12] <= azimuth_sin(pass_bin[6:0]);
         axis[36*p+24 +: 12] <= {pass_bin[12:7], 5'd0} - 12'd1008;
       end
-      if (axis_write && write_pass[2:1] == 2'(p)) begin
+      if (axis_write && write_pass[1] == 1'(p)) begin
         axis[36*p+12*write_pass[0] +: 12] <= cosine[13*p +: 12];
       end
     end
@@ -668,15 +674,15 @@ module ophelia_refine (
   end
 
   // Product and cosine stages
-  logic [PEAKS*23-1:0] product_sum;
-  logic [PEAKS*23-1:0] product_carry;
+  logic [SLOTS*23-1:0] product_sum;
+  logic [SLOTS*23-1:0] product_carry;
   logic [11:0]         product_charge;
   logic                product_valid;
   logic [11:0]         cosine_charge;
   logic                cosine_valid;
 
   always_ff @(posedge pipe_clk) begin
-    for (int p = 0; p < PEAKS; p++) begin
+    for (int p = 0; p < SLOTS; p++) begin
       {product_carry[23*p +: 23], product_sum[23*p +: 23]} <= dot_product(hit_one, hit_two, hit_negative, axis[36*p +: 36]);
       cosine[13*p +: 13] <= 13'((product_sum[23*p +: 23] + product_carry[23*p +: 23]) >> 10);
     end
@@ -687,18 +693,18 @@ module ophelia_refine (
   // Distance and kernel stages
   // Level k passes when |c - T| < W >> k. We test |c - T| <= limit with limit
   // (W >> k) - 1, and open clears the level when W >> k is zero.
-  logic [PEAKS*TRIALS*13-1:0] distance_folded;
-  logic [PEAKS*TRIALS-1:0]    distance_negative;
+  logic [SLOTS*TRIALS*13-1:0] distance_folded;
+  logic [SLOTS*TRIALS-1:0]    distance_negative;
   logic [11:0]                distance_charge;
   logic                       distance_valid;
   logic [47:0]                kernel_limit;
   logic [3:0]                 kernel_open;
-  logic [PEAKS*TRIALS-1:0]    kernel_hit;
-  logic [PEAKS*TRIALS*2-1:0]  kernel_shift;
+  logic [SLOTS*TRIALS-1:0]    kernel_hit;
+  logic [SLOTS*TRIALS*2-1:0]  kernel_shift;
   logic [11:0]                kernel_charge;
 
   always_ff @(posedge pipe_clk) begin
-    for (int p = 0; p < PEAKS; p++) begin
+    for (int p = 0; p < SLOTS; p++) begin
       for (int j = 0; j < TRIALS; j++) begin
         {distance_negative[TRIALS*p+j], distance_folded[13*(TRIALS*p+j) +: 13]} <= distance(cosine[13*p +: 13], trial_cos[12*j +: 12]);
       end
@@ -711,7 +717,7 @@ module ophelia_refine (
       kernel_limit[12*k +: 12] <= ((kernel_width >> k) - 12'd1) & (12'hFFF >> k);
       kernel_open[k] <= (kernel_width >> k) != 12'd0;
     end
-    for (int pair = 0; pair < PEAKS * TRIALS; pair++) begin
+    for (int pair = 0; pair < SLOTS * TRIALS; pair++) begin
       {kernel_hit[pair], kernel_shift[2*pair +: 2]} <= kernel_code(distance_folded[13*pair +: 13], distance_negative[pair], kernel_limit, kernel_open);
     end
     kernel_charge <= distance_charge;
@@ -737,20 +743,20 @@ module ophelia_refine (
   // Each one adds in three bytes and holds the carries into bits 8 and 16 in
   // flops, to keep the carry chains short. The two replay cycles after the
   // last hit add nothing and settle the carries. There is no reset, because
-  // CLEAR after every reset and SEARCH after every event shift zeros in.
-  logic [PEAKS*TRIALS*24-1:0] score;
-  logic [PEAKS*TRIALS-1:0]    carry_byte1;
-  logic [PEAKS*TRIALS-1:0]    carry_byte2;
+  // CLEAR after every reset and SEARCH after every replay shift zeros in.
+  logic [SLOTS*TRIALS*24-1:0] score;
+  logic [SLOTS*TRIALS-1:0]    carry_byte1;
+  logic [SLOTS*TRIALS-1:0]    carry_byte2;
 
   always_ff @(posedge score_clk) begin
     if (shifting) begin
-      for (int p = 0; p < PEAKS; p++) begin
+      for (int p = 0; p < SLOTS; p++) begin
         score[24*TRIALS*p +: 24*TRIALS] <= score[24*TRIALS*p +: 24*TRIALS] >> 24;
       end
       carry_byte1 <= '0;
       carry_byte2 <= '0;
     end else begin
-      for (int pair = 0; pair < PEAKS * TRIALS; pair++) begin
+      for (int pair = 0; pair < SLOTS * TRIALS; pair++) begin
         logic [14:0] addend;
         addend = (kernel_valid && kernel_hit[pair]) ? 15'(kernel_charge) << kernel_shift[2*pair +: 2] : 15'd0;
         {carry_byte1[pair], score[24*pair +: 8]} <= {1'b0, score[24*pair +: 8]} + {1'b0, addend[7:0]};
@@ -761,11 +767,11 @@ module ophelia_refine (
   end
 
   // Best angle
-  logic [PEAKS*24-1:0] best_value;
-  logic [PEAKS*4-1:0]  best_angle;
+  logic [SLOTS*24-1:0] best_value;
+  logic [SLOTS*4-1:0]  best_angle;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PEAKS; p++) begin
+    for (int p = 0; p < SLOTS; p++) begin
       if (state == SEARCH && (step == 4'd0 || score[24*TRIALS*p +: 24] > best_value[24*p +: 24])) begin
         best_value[24*p +: 24] <= score[24*TRIALS*p +: 24];
         best_angle[4*p +: 4] <= step;
@@ -773,13 +779,31 @@ module ophelia_refine (
     end
   end
 
+  // Peaks 0 and 1
+  // Every search restarts the running maxima in its first step and copies
+  // them aside on that edge, so the copy made by the second search holds the
+  // first replay's results.
+  logic [SLOTS*24-1:0] first_value;
+  logic [SLOTS*4-1:0]  first_angle;
+
+  always_ff @(posedge clk) begin
+    if (state == SEARCH && step == 4'd0) begin
+      first_value <= best_value;
+      first_angle <= best_angle;
+    end
+  end
+
   // Result beats
-  logic [1:0] beat;
-  logic [1:0] next_beat;
-  logic       load_beat;
+  logic [1:0]  beat;
+  logic [1:0]  next_beat;
+  logic        load_beat;
+  logic [23:0] beat_value;
+  logic [3:0]  beat_angle;
 
   assign next_beat = res_valid ? beat + 2'd1 : 2'd0;
   assign load_beat = (state == SEND) && (!res_valid || (res_ready && !res_last));
+  assign beat_value = next_beat[1] ? best_value[24*next_beat[0] +: 24] : first_value[24*next_beat[0] +: 24];
+  assign beat_angle = next_beat[1] ? best_angle[4*next_beat[0] +: 4] : first_angle[4*next_beat[0] +: 4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -801,8 +825,7 @@ module ophelia_refine (
 
   always_ff @(posedge clk) begin
     if (load_beat) begin
-      res_data <= {peak_bin[13*next_beat +: 13], peak_count[16*next_beat +: 16], best_angle[4*next_beat +: 4],
-                   best_value[24*next_beat +: 24], event_number};
+      res_data <= {peak_bin[13*next_beat +: 13], peak_count[16*next_beat +: 16], beat_angle, beat_value, event_number};
     end
   end
 
