@@ -547,8 +547,12 @@ module ophelia_refine (
         SEARCH: begin
           step <= step + 4'd1;
           if (step == 4'd15) begin
-            state <= second_pass ? SEND : AXES;
             second_pass <= !second_pass;
+            if (second_pass) begin
+              state <= SEND;
+            end else begin
+              state <= AXES;
+            end
           end
         end
         default: begin
