@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work started, by reviewers who had only
 the requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan later
-added three cases (24 to 26). This table keeps each finding with its
+added three cases (24 to 26), and one change of the architecture after the
+first synthesis was reviewed in the same way (27). This table keeps each finding with its
 failing case, its severity, what was done about it, and the bench run or
 flow run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -200,3 +201,13 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - ``CTRL.HOLD`` and ``STATUS.IDLE``. Configuration writes are accepted
        only while the block is held and idle, and end with ERROR otherwise.
      - bench ``regs``
+   * - 27
+     - At the first synthesis the refinement, scoring four peaks against 16
+       trial angles for every replayed hit, was 31,000 cells, half the block.
+     - serious
+     - Two replays of two peaks each: six multipliers, 32 kernel pairs and 32
+       accumulators. The refinement falls to 16,000 cells and takes 537 more
+       cycles, so the end-to-result time rises from 1,218 to 1,755 cycles,
+       inside the 2,048 allowed.
+     - bench ``workload`` (``FIGURE end_to_result_cycles``), cell counts in
+       ``runs/lanes.rst``

@@ -119,9 +119,12 @@ complete ``d`` to an orthogonal set, and scales them by the cone's sine and
      ``Vz = sat((dx * Uy - dy * Ux) >>> 10, 14)``
    * ``D_i = sat((C * d_i) >>> 10, 13)``, which acts only for C = d_i = -2,048
 
-``D``, ``U`` and ``V`` are broadcast to every lane for the whole hit. The RTL
-may schedule these steps over the hit's cycles as it likes (one shared
-multiplier is enough at four lanes), provided every result is as above.
+``D``, ``U`` and ``V`` are broadcast to every lane for the whole hit. The
+input unit computes them with two pipelined multipliers, one for the norm
+and the Newton step and one for the vectors, each taking three cycles a
+product. The chain from ``s`` to ``V`` is six dependent products, which one
+multiplier cannot fit into the 16 cycles of a hit at four lanes. The two
+stages work on consecutive hits, so a new basis is ready every 15 cycles.
 
 Samples and bins
 ----------------
@@ -299,9 +302,10 @@ Each peak's bin centre becomes a unit axis from two tables:
   ``AS[ab] = floor(1024 sin(2 pi (ab + 0.5) / 128) + 0.5)``,
 * ``px = (ZS * AC) >>> 10``, ``py = (ZS * AS) >>> 10``, ``pz = ZC``.
 
-The refinement replays the hit buffer in index order, one hit a cycle, and
-skips the hits whose window flag is clear. For each in-window hit and each
-peak ``p`` it forms ``c_p = (dx px + dy py + dz pz) >>> 10``. For each trial
+The refinement replays the hit buffer twice in index order, one hit a
+cycle, scoring peaks 0 and 1 in the first replay and peaks 2 and 3 in the
+second. Hits whose window flag is clear are read and add nothing. For each
+in-window hit and each peak ``p`` of the replay it forms ``c_p = (dx px + dy py + dz pz) >>> 10``. For each trial
 angle ``j`` (0 to 15) with the trial cosine ``T_j`` and the kernel width
 ``W`` (registers) it forms ``e = |c_p - T_j|`` and a shift:
 
@@ -315,6 +319,12 @@ and adds ``q`` times the weight, as a shift, to the 24-bit accumulator
 ``L[p][j]``. At 512 hits the largest sum is 512 x 4,095 x 8, which is below
 2^24, so the accumulators never overflow. The best angle of a peak is the
 ``j`` with the largest ``L[p][j]``, ties going to the lower ``j``.
+
+Two replays of two peaks need six multipliers, 32 kernel pairs and 32
+accumulators, half of what one replay of four peaks would need, for about
+540 more cycles. From the edge that takes the peaks to the edge that takes
+the fourth beat, the refinement takes ``2 n + 63`` cycles for ``n`` stored
+hits, 1,087 at 512 hits.
 
 Results
 -------
@@ -340,6 +350,30 @@ peak search's order, with ``res_last`` on the fourth. A beat holds
 
 The input is held off (``hit_ready`` low) from the accepted end marker until
 the last beat is accepted.
+
+End-to-result time
+------------------
+
+The trigger's fixed decision time allows 2,048 cycles from the edge that
+takes the end marker to the edge that takes the fourth result beat, with 512
+hits in the event and ``res_ready`` high. At two lanes the time is made up as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - the last hit's basis and lane cycles, lanes, crossbar and bank pipeline
+     - about 119
+   * - scan and clear of 512 words, drain, merge of 32 candidates
+     - 549
+   * - two replays of 512 hits with their axes, best angles and four beats
+     - 1,087
+   * - total, measured by the bench's ``workload`` run
+     - 1,751 to 1,755
+
+``LATENCY`` reports the same count for the last event.
 
 Configuration and events
 ------------------------

@@ -83,13 +83,48 @@ buffers and ties included):
      - 205
      - 205
 
-Even at two lanes the block is 1.7 times the planned size. The refinement
-alone holds half of it: every replay cycle evaluates the kernel for all 64
-pairs of peak and trial angle (a 13-bit difference, its magnitude and four
-comparisons against the kernel width each), adds into 64 accumulators of 24
-bits, and forms twelve products. The plan's estimate did not count these.
-The size check passes, since its ceiling is 114,000 cells, but the planned
-38,000 stays open against this figure.
+Even at two lanes the block was 1.7 times the planned size, and the
+refinement alone held half of it. Every replay cycle evaluated the kernel for
+all 64 pairs of peak and trial angle (a 13-bit difference, its magnitude and
+four comparisons against the kernel width each), added into 64 accumulators
+of 24 bits, and formed twelve products. The plan's estimate did not count
+these.
 
-The four-lane refinement was synthesized from an earlier version of the unit
-than the two- and three-lane runs, which explains its slightly lower count.
+Refinement in two replays
+=========================
+
+We changed the refinement to replay the hits twice, two peaks at a time,
+which halves its multipliers, kernel pairs and accumulators for 537 more
+cycles (the design review table, finding 27). The trial synthesis was
+repeated at every lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``logic_cells``
+     - ``synth_cells``
+     - registers
+     - cell area without macros (um2)
+   * - 2
+     - 51,202
+     - 54,733
+     - 8,174
+     - 472,000
+   * - 3
+     - 58,203
+     - 62,142
+     - 9,114
+     - 540,000
+   * - 4
+     - 64,588
+     - 68,863
+     - 10,034
+     - 599,000
+
+Two lanes still come nearest 38,000 cells, 35% above it. By unit at two
+lanes: refinement 17,689, banks 12,928, lanes 8,464 and their CORDICs 5,510,
+input 5,745, registers 1,794, peak 1,214, SRAM wrappers 750, crossbar 424
+and AHB bridge 205 cells. The cell area, 0.47 mm2, is what the plan's
+floorplan was sized for (0.48 mm2). The planned 38,000 cells stays open
+against 51,202.
