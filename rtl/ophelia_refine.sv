@@ -647,8 +647,13 @@ module ophelia_refine (
         axis[36*p+12 +: 12] <= azimuth_sin(pass_bin[6:0]);
         axis[36*p+24 +: 12] <= {pass_bin[12:7], 5'd0} - 12'd1008;
       end
-      if (axis_write && write_pass[1] == 1'(p)) begin
-        axis[36*p+12*write_pass[0] +: 12] <= cosine[13*p +: 12];
+      // Constant part-selects only. A variable one on the left reaches the
+      // Yosys netlist as a negative-offset shift, which Verilator gets wrong.
+      if (axis_write && write_pass == 2'(2 * p)) begin
+        axis[36*p +: 12] <= cosine[13*p +: 12];
+      end
+      if (axis_write && write_pass == 2'(2 * p + 1)) begin
+        axis[36*p+12 +: 12] <= cosine[13*p +: 12];
       end
     end
   end
