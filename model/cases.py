@@ -140,6 +140,89 @@ def clamp_hits(config, zenith_degrees, count):
     raise SystemExit("no hit reaches the a_z clamp")
 
 
+def top_four_hits(writes, limit=12):
+    """One-hit events whose reported peaks cover every bank and half with odd and even counts."""
+    rng = random.Random(29)
+    candidates = []
+    for _ in range(160):
+        d = workload.q10(workload.isotropic(rng))
+        for q in (999, 998):
+            block = model.Ophelia(2, writes).run([model.start_beat(0), model.hit_beat(d, q, 0), model.end_beat()])
+            seen = set()
+            for count, bin_number in block.events[0]["peaks"]:
+                bank, _, half = model.fold(bin_number >> 7, bin_number & 127)
+                seen.add((bank, half, count & 1))
+            candidates.append(((d, q, 0), seen))
+
+    need = {(bank, half, parity) for bank in range(8) for half in (0, 1) for parity in (0, 1)}
+    chosen = []
+    while need and len(chosen) < limit:
+        hit, seen = max(candidates, key=lambda item: len(item[1] & need))
+        if not seen & need:
+            break
+        chosen.append(hit)
+        need -= seen
+    if need:
+        raise SystemExit(f"forward: top four not covered {sorted(need)}")
+    return chosen
+
+
+def bin_hit(bank, zb, half, q, config):
+    """A hit whose samples all land in the bank's bin of zenith bin zb and the given half, at a cone sine of zero."""
+    ab = 32 | half << 3 | (bank - 3 * zb) & 7
+    d = model.peak_axis(model.bin_index(zb, ab))
+    if model.hit_samples(d, config)[0][:2] != (zb, ab):
+        raise SystemExit(f"saturate: no hit for bin {model.bin_index(zb, ab)}")
+    return d, q, 0
+
+
+def bank_directions(config):
+    """One direction for each bank, for a cone sine of zero."""
+    found = {}
+    for step in range(720):
+        d = unit(30.0 + step % 120, 7.0 + 13 * step)
+        zb, ab, _ = model.hit_samples(d, config)[0]
+        found.setdefault(model.fold(zb, ab)[0], d)
+        if len(found) == 8:
+            return [found[bank] for bank in range(8)]
+    raise SystemExit("onebank: no direction for every bank")
+
+
+def ring_hits(zenith_degrees, azimuth_degrees, count, q):
+    zenith = math.radians(zenith_degrees)
+    azimuth = math.radians(azimuth_degrees)
+    axis = (math.sin(zenith) * math.cos(azimuth), math.sin(zenith) * math.sin(azimuth), math.cos(zenith))
+    opening = math.radians(workload.CHERENKOV_DEGREES)
+    return [(workload.q10(workload.on_cone(axis, opening, 2 * math.pi * i / count)), q, 0) for i in range(count)]
+
+
+def best_angles(hits, writes=()):
+    block = model.Ophelia(2, writes).run([model.start_beat(0)] + [model.hit_beat(*hit) for hit in hits]
+                                         + [model.end_beat()])
+    return [(fields["bin"], fields["angle"]) for fields in map(model.result_fields, block.results)]
+
+
+def limit_hits(axis, trial, width):
+    """Hits with two components at the 12-bit limits and the third solved so that c is near the trial cosine."""
+    hits = []
+    for free in range(3):
+        if axis[free] == 0:
+            continue
+        others = [i for i in range(3) if i != free]
+        for pair in ((-2048, -2048), (-2048, 2047), (2047, -2048), (2047, 2047)):
+            rest = 1024 * trial - sum(value * axis[i] for value, i in zip(pair, others))
+            solved = math.floor(rest / axis[free] + 0.5)
+            if not -2048 <= solved <= 2047:
+                continue
+            d = [0, 0, 0]
+            d[free] = solved
+            for value, i in zip(pair, others):
+                d[i] = value
+            if abs(model.peak_cosine(d, axis) - trial) < width:
+                hits.append(tuple(d))
+    return hits
+
+
 # cases
 
 def workload_case():
@@ -163,6 +246,10 @@ def forward_case():
     for index, d in enumerate(chosen):
         case.event(0x2B0 + index, [(d, 1000 - 37 * index, 0)])
     case.event(0x2C0, [(chosen[0], 650, 0), (chosen[1], 800, 0), (last, 750, 0)])
+
+    # one direction at an odd and an even charge gives the same bins with both count parities
+    for index, hit in enumerate(top_four_hits(writes)):
+        case.event(0x2D0 + index, [hit])
     return case
 
 
@@ -173,6 +260,10 @@ def onebank_case():
     case.event(0x301, [(d, 1000 - 90 * i, 0) for i, d in enumerate(directions[:4])])
     case.event(0x302, [(d, 400 + 120 * i, 0) for i, d in enumerate(directions[4:])])
     case.event(0x303, [(directions[0], 300, 0), (directions[0], 200, 0), (directions[5], 450, 0)])
+
+    # one hit in each bank, which the bench holds to a single end-to-result time
+    for bank, d in enumerate(bank_directions(model.Config(case.writes))):
+        case.event(0x310 + bank, [(d, 600 + 40 * bank, 0)])
     return case
 
 
@@ -185,6 +276,25 @@ def saturate_case():
 
     # 64 x 1,023 = 65,472 stays below the limit, one more sample of charge 1 goes over
     case.event(0x402, [(second, 1023, 0), (third, 1023, 0), (third, 1, 0), (first, 500, 0)])
+
+    # Bins of one bank with counts falling in scan order enter its top four at slots 0 to 3. Saturated
+    # bins give odd counts and charges below 1,024 give even ones.
+    config = model.Config(case.writes)
+    number = 0x410
+    for bank in range(8):
+        for first_half in (0, 1):
+            for charges in ((1100, 1100, 1100, 1100), (1000, 960, 920, 880)):
+                case.event(number, [bin_hit(bank, 20 + 4 * slot, first_half ^ slot & 1, charges[slot], config)
+                                    for slot in range(4)])
+                number += 1
+
+        # both halves of one word enter together, the higher count first
+        for pairs in (((1100, 1100), (880, 1000)), ((960, 1000), (920, 880))):
+            hits = []
+            for zb, charges in zip((20, 24), pairs):
+                hits += [bin_hit(bank, zb, half, charges[half], config) for half in (0, 1)]
+            case.event(number, hits)
+            number += 1
     return case
 
 
@@ -209,6 +319,18 @@ def poles_case():
     extremes = [(-2048, -2048, -2048), (2047, 2047, 2047), (0, 0, 0), (1, 0, 0),
                 (-2048, 2047, 2047), (300, -300, 300), (2047, -2048, 5)]
     case.event(number + 2, [(d, 500 + 100 * i, 0) for i, d in enumerate(extremes)])
+
+    # Hits at the 12-bit limits are scored against the peaks of a ring. The ring axis has large x and
+    # y components, so both products reach the top bits of the refinement's 23-bit dot product.
+    ring = ring_hits(86.0, 302.0, 16, 1500)
+    peaks = best_angles(ring)
+    probes = []
+    for bin_number, angle in peaks:
+        probes += limit_hits(model.peak_axis(bin_number), config.trials[angle], config.kernel)
+    hits = ring + [(d, 40, 0) for d in probes]
+    if best_angles(hits) != peaks:
+        raise SystemExit("poles: the limit hits moved the ring's peaks")
+    case.event(number + 3, hits)
     return case
 
 

@@ -323,13 +323,16 @@ module ophelia_tb;
   // Framing as the bench follows it, for the timing figures
   bit event_open = 1'b0;
   int event_hits = 0;
+  int event_inwin = 0;
   longint first_hit_cycle = 0;
   longint end_cycles [$];
+  bit end_single [$];
   int results_pending = 0;
   bit ready_low_since_end = 1'b0;
   longint intake_cycles = 0;
   longint intake_hits = 0;
   longint last_latency = -1;
+  longint single_latency = -1;
   longint worst_latency = -1;
   bit print_latency = 1'b0;
 
@@ -384,6 +387,7 @@ module ophelia_tb;
     packet_position = 0;
     results_pending = 0;
     end_cycles.delete();
+    end_single.delete();
     event_open = 1'b0;
     res_waiting = 1'b0;
     unexpected_reported = 1'b0;
@@ -426,6 +430,12 @@ module ophelia_tb;
     res_last_waiting = res_last;
   endfunction
 
+  function automatic bit in_window(logic [9:0] t);
+    logic [31:0] window;
+    window = case_register[REG_WINDOW[11:2]];
+    return $signed(t) >= $signed(window[9:0]) && $signed(t) <= $signed(window[25:16]);
+  endfunction
+
   function automatic void take_hit();
     logic [63:0] beat;
     beat = stream_beats[stream_next];
@@ -437,12 +447,14 @@ module ophelia_tb;
         if (!event_open) begin
           event_open = 1'b1;
           event_hits = 0;
+          event_inwin = 0;
         end
       end
       2'd0: begin
         if (event_open && event_hits < MAX_HITS) begin
           if (event_hits == 0) first_hit_cycle = cycle;
           event_hits++;
+          if (in_window(beat[9:0])) event_inwin++;
         end
       end
       2'd2: begin
@@ -453,6 +465,7 @@ module ophelia_tb;
             intake_hits += longint'(event_hits);
           end
           end_cycles.push_back(cycle);
+          end_single.push_back(event_hits == 1 && event_inwin == 1 && case_register[REG_CONE[11:2]][27:16] == 12'd0);
           results_pending++;
           ready_low_since_end = 1'b0;
         end
@@ -489,6 +502,17 @@ module ophelia_tb;
       return;
     end
     last_latency = cycle - end_cycles.pop_front();
+
+    // With a zero cone sine every sample of a hit lands in one bin, so a one-hit event takes the same
+    // lane, crossbar and bank cycles whatever its bank, and each must match the first one's time
+    if (end_single.pop_front() && !ready_low_since_end) begin
+      if (single_latency < 0) begin
+        single_latency = last_latency;
+      end else if (last_latency != single_latency) begin
+        fail($sformatf("one-hit event took %0d cycles from end marker to last result beat, an earlier one %0d",
+                       last_latency, single_latency));
+      end
+    end
     if (print_latency && !ready_low_since_end) begin
       $display("FIGURE end_to_result_cycles %0d", last_latency);
       if (last_latency > worst_latency) worst_latency = last_latency;
@@ -966,10 +990,15 @@ module ophelia_tb;
   // An access presented in the first AHB cycle after ahb_resetn rises is captured and waits
   task automatic first_access_after_ahb_reset(input bit write);
     int id;
+    int reference;
     logic [31:0] value;
     value = random_value(REG_CONE, case_register[REG_CONE[11:2]]);
     hold_until_idle();
     if (!write) reg_write(REG_CONE, value);
+
+    // Wait of an ordinary access
+    reg_access(1'b0, REG_CONE, 32'h0, 3'd2, reference);
+
     @(posedge ahb_clk);
     #0.5;
     ahb_reset_pulse(MIN_RESET);
@@ -979,7 +1008,13 @@ module ophelia_tb;
       fail("access in the first cycle after ahb_resetn was lost");
     end else begin
       if (op_accept_time[id] - ahb_release_time > AHB_PERIOD) fail("bench: the access missed the first cycle after ahb_resetn");
-      if (op_stalls[id] == 0) fail("access in the first cycle after ahb_resetn completed without waiting");
+
+      // It waits about three cycles longer than an ordinary access while the bridge learns the core's
+      // state. One of them is allowed for the clock crossing.
+      if (op_stalls[id] < op_stalls[reference] + 2) begin
+        fail($sformatf("access in the first cycle after ahb_resetn waited %0d cycles, an ordinary access %0d",
+                       op_stalls[id], op_stalls[reference]));
+      end
       if (op_error[id]) fail("access in the first cycle after ahb_resetn ended with ERROR");
       if (!write && op_rdata[id] !== value) fail($sformatf("read in the first cycle after ahb_resetn gave %08h, expected %08h", op_rdata[id], value));
     end
