@@ -10,7 +10,7 @@ PYTHON ?= python3
 LANES ?= 2
 JOBS ?= 8
 
-.PHONY: all model model-check bench mutants coverage early test signoff clean
+.PHONY: all model model-check bench mutants coverage early test test-sources test-flow clean
 
 all: test
 
@@ -34,6 +34,18 @@ coverage:
 	signoff run signoff/ophelia.toml --only coverage -j $(JOBS) --out build/signoff/coverage
 
 include flow/flow.mk
+
+# Constraints and taps on the placed database
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/ophelia.toml --early $(FLOW_BUILD)/3_place.odb -j $(JOBS) --out build/signoff/early
+
+# Continuous integration
+test: test-sources test-flow
+
+test-sources:
+	signoff run signoff/ophelia.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/sources
+
+test-flow: place check-floorplan early
 
 clean:
 	rm -rf build/ophelia build/signoff

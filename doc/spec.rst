@@ -441,6 +441,83 @@ idle, and the returned toggle has passed through the receiving synchronizer.
 Both resets may be applied together, and either may start at any point of a
 transfer.
 
+Floorplan
+=========
+
+The ten macros fill most of the die, so the floorplan follows them. Each
+macro is turned by 90 degrees (416.54 um wide, 683.1 um tall) and they stand
+in five columns, one row flush with the north core edge and one with the
+south. The west column holds the two hit-buffer macros. Columns 2 to 5 hold
+banks 0 to 3 in the north row and banks 4 to 7 in the south row. Every macro
+is turned so that port 0's short side faces the central channel: R90 in the
+north row and R90 mirrored about the x axis in the south row (``MYR90`` in
+OpenDB). ``dout1`` then faces west and ``din0`` east in every column, and
+each vertical channel holds the write side of the column to its west and the
+read side of the column to its east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Holds
+   * - die
+     - 2,380.5 x 1,686.4 um (1.41:1)
+     -
+   * - core
+     - 2,380.5 x 1,642.9 um, 604 rows
+     -
+   * - central channel
+     - 276.7 um high
+     - input unit at the west end, lanes, crossbar at the centre of the
+       banks, peak merge, refinement, result registers at the east end
+   * - vertical channels
+     - 40.1 um at both die edges, 38.9 um between bank columns
+     - each bank's read and write logic beside its macro's pins
+   * - register channel
+     - 101.0 um, between columns 3 and 4
+     - AHB slave, synchronizers and register file, under the AHB pins
+   * - north and south strips
+     - 21.8 um, outside the core, no rows
+     - routing to port 1's short side
+
+The widths come from the macros. Five columns of 416.54 um and six channels
+(five of about 40 um and one of 101 um) give the die's width, 2,380.5 um.
+The height is the two macro rows, the central channel and the strips. The
+floorplan script sizes the central channel from the synthesized cell area
+(with every flop counted at its scan twin's size, 525,851 um2 at two lanes)
+for 50% row utilization, and keeps every macro edge within about 1 um of a
+6.9 um global-routing tile edge, because a tile that a macro edge cuts
+loses half its tracks.
+
+Utilization is measured as the standard-cell area over the core area less
+the macro footprints. The core is 3.911 mm2 and the macros take 2.845 mm2,
+which leaves 1.066 mm2 for cells. The synthesized cells (0.472 mm2 before
+scan) fill 44% of that. The strips hold no rows, so the rows alone run at
+about 50%. The flow limits global placement to 60% density, and to 51% where
+the ECOs will add logic: round the crossbar, in every bank channel, round the
+register file and at the input unit's charge register.
+
+Pins sit on the edges that face their neighbours: the hit stream on the
+west edge and the results on the east edge, both at the central channel's
+ends, the AHB pins on the north edge spread over the register channel's
+mouth, and clocks, resets, ``test_mode`` and scan on the south edge at the
+register channel's mouth, where the clock tree's root enters the central
+channel.
+
+Power grid
+==========
+
+The grid has met1 rails along the rows, met4 straps in the channels (1.6 um
+wide at a 27.14 um pitch) and met5 straps across the die from west to east.
+After the turn each macro's only met4 supply shapes are four bars along its
+short sides, which run west to east, parallel to met5. A regular met5 pitch
+would miss them, so the grid script finds the bars by query and lays a met5
+strap on each. Regular met5 straps fill the rest at a 27.2 um pitch. The
+grid is fed at the west and east ends of the met5 straps, where the chip grid
+meets them, and that is what the drop analysis uses. The drop limit is 3% of
+the supply on each rail, counting 2 mW for each macro.
+
 Scan
 ====
 

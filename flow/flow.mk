@@ -1,0 +1,88 @@
+# Ophelia-RFIT physical flow, included by the top Makefile
+#
+# Each stage reruns only when the content of its inputs changes: a stage's
+# hash file is rewritten only when the hash of its inputs differs, and the
+# stage depends on that file.
+
+FLOW_BUILD := build/ophelia
+FLOW_REPORTS := build/flow/reports
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_HASHES := $(FLOW_BUILD)/hashes
+FLOW_LIBRARY := flow/ophelia/setup.tcl $(wildcard flow/lib/*.tcl)
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: synth floorplan place route-early flow-report check-floorplan flow-hash-force
+
+flow-hash-force:
+
+# Stage hash: $(1) name, $(2) input files, $(3) extra text
+define stage_hash
+$(FLOW_HASHES)/$(1): $(2) flow-hash-force
+	@mkdir -p $$(@D)
+	@{ echo "$(3)"; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_hash,synth,design.json $(RTL_FILES) flow/synth.tcl flow/ophelia/setup.tcl,LANES=$(LANES)))
+$(eval $(call stage_hash,floorplan,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/ophelia/floorplan.tcl flow/ophelia/grid.tcl constraints/func.sdc $(FLOW_LIBRARY) $(SRAM_FLOW_LIBS),))
+$(eval $(call stage_hash,place,$(FLOW_BUILD)/2_floorplan.odb flow/place.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+
+# SRAM timing view for the flow
+# The kit's 0.04 ns limit on the address and mask pins stops repair_design
+# at the slow corner. The SDC sets the limit that the flow and sign-off use.
+build/flow/$(SRAM)_%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0.04 *;/d' -e '1s/^library *(\([^)]*\))/library (\1_$*)/' $< > $@
+
+# Synthesis
+synth: $(FLOW_BUILD)/1_synth.v
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_HASHES)/synth
+	@mkdir -p $(FLOW_LOGS)
+	RTL_FILES="$(RTL_FILES)" LANES="$(LANES)" SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(FLOW_BUILD)/synth \
+	    $(YOSYS) -q -l $(FLOW_LOGS)/1_synth.log -c flow/synth.tcl
+	mv $@.tmp $@
+	cp $@ $(FLOW_BUILD)/synth.v
+
+# Floorplan, grid and scan flops
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_HASHES)/floorplan
+	@mkdir -p $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_BUILD)/1_synth.v STAGE_OUTPUT=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl
+
+# Placement, scan chains and repair
+place: $(FLOW_BUILD)/3_place.odb
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_HASHES)/place
+	@mkdir -p $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_BUILD)/2_floorplan.odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/3_place.log flow/place.tcl
+
+# Early global routing for congestion
+route-early: $(FLOW_REPORTS)/overflow.rpt
+
+$(FLOW_REPORTS)/overflow.rpt: $(FLOW_HASHES)/route-early
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	STAGE_INPUT=$(FLOW_BUILD)/3_place.odb REPORT_DIR=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/4_route_early.log flow/route_early.tcl
+	sed -n '/Final congestion report/,/^Total/p' $(FLOW_LOGS)/4_route_early.log > $@
+
+# Timing by unit and the layout picture
+flow-report: $(FLOW_REPORTS)/timing_units.rpt
+
+$(FLOW_REPORTS)/timing_units.rpt: $(FLOW_HASHES)/report
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	STAGE_INPUT=$(FLOW_BUILD)/3_place.odb REPORT_DIR=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_report.log flow/report.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_BUILD)/3_place.odb
+	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl

@@ -1,0 +1,127 @@
+# Common procedures of the flow
+
+proc read_kit {} {
+    global tech_lef cell_lef sram_lef corners corner_lib sram_lib threads
+    set_thread_count $threads
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $corner_lib($corner)
+        read_liberty -corner $corner $sram_lib($corner)
+    }
+}
+
+proc read_libs_only {} {
+    global corners corner_lib sram_lib threads
+    set_thread_count $threads
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $corner_lib($corner)
+        read_liberty -corner $corner $sram_lib($corner)
+    }
+}
+
+# A stage starts from the previous stage's database.
+proc open_stage {db} {
+    read_libs_only
+    read_db $db
+    read_constraints
+    set_wire_models
+}
+
+proc read_constraints {} {
+    global sdc_func
+    set ::scan_free 1
+    read_sdc $sdc_func
+}
+
+proc save_stage {path} {
+    file mkdir [file dirname $path]
+    write_db $path
+    puts "saved $path"
+}
+
+# Wire models from the extraction rules
+# Each routing layer gets the resistance and the capacitance of a minimum
+# width wire at twice the minimum spacing, over the substrate, from the
+# OpenRCX rules that sign-off extracts with (max for slow, min for fast).
+proc layer_rc_from_rules {rules} {
+    set file [open $rules]
+    set lines [split [read $file] "\n"]
+    close $file
+    set found {}
+    set table ""
+    set rows 0
+    foreach line $lines {
+        if {[regexp {^Metal (\d+) OVER 0$} $line -> level]} {
+            set table $level
+            set rows 0
+            continue
+        }
+        if {$table eq ""} continue
+        if {[regexp {^END DIST} $line]} {
+            set table ""
+            continue
+        }
+        if {[llength $line] == 4 && [string is double [lindex $line 0]]} {
+            incr rows
+            if {$rows == 2} {
+                lassign $line distance coupling fringe resistance
+                dict set found $table [list [expr {$fringe + 2 * $coupling}] $resistance]
+            }
+        }
+    }
+    return $found
+}
+
+proc set_wire_models {} {
+    global corners corner_rules signal_layers clock_layers
+    set names {li1 met1 met2 met3 met4 met5}
+    foreach corner $corners {
+        dict for {level values} [layer_rc_from_rules $corner_rules($corner)] {
+            lassign $values capacitance resistance
+            set layer [lindex $names [expr {$level - 1}]]
+            set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
+        }
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_wire_rc -signal -layers {met2 met3}
+    set_wire_rc -clock -layers {met3 met4}
+}
+
+# Instances of one master
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Shapes of an instance pin on one layer, in die coordinates (um)
+proc pin_shapes {inst pin_name layer_name} {
+    set shapes {}
+    foreach shape [[$inst findITerm $pin_name] getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] ne $layer_name} continue
+        lappend shapes [list [ord::dbu_to_microns [$rect xMin]] [ord::dbu_to_microns [$rect yMin]] \
+            [ord::dbu_to_microns [$rect xMax]] [ord::dbu_to_microns [$rect yMax]]]
+    }
+    return $shapes
+}
+
+# Port names that match a pattern, less those named in except
+proc port_names {pattern {except {}}} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $pattern $name] && $name ni $except} {
+            lappend names $name
+        }
+    }
+    return [lsort -dictionary $names]
+}
