@@ -37,7 +37,7 @@ extracted ones.
      -
      - 51,202 / 58,203 / 64,588 logic cells
      - ``lanes.rst``
-   * - placement, four lanes, one-replay refinement (first floorplan)
+   * - placement, four lanes (flow development)
      - placement
      - -2.91
      - -4,172.5
@@ -65,8 +65,9 @@ extracted ones.
      -
      - ``placement.rst``
 
-The first placement ran the four-lane netlist with the first version of the
-refinement, 84,000 cells, on the same floorplan. It missed setup by 2.9 ns in
-the AHB bridge and register file and packed the central channel far beyond
-its density target, which is part of why the lane count and the refinement
-were revisited before the two-lane run.
+The four-lane placement was a development run of the flow, made before the
+lane count was settled, on a netlist synthesized from the working tree while
+the refinement was being restructured. It missed setup by 2.9 ns, mostly in
+the AHB bridge and register file, and its 81,469 placed cells packed the
+central channel well beyond its density target. We keep its figures only as
+the starting point of the flow.
