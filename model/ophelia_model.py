@@ -22,7 +22,7 @@ Hit = namedtuple("Hit", "d q t inwin")
 Update = namedtuple("Update", "lane sample bin bank word half weight")
 
 
-# integer helpers
+# integer arithmetic
 
 def signed(value, bits):
     value &= (1 << bits) - 1

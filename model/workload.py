@@ -31,8 +31,8 @@ def downward(rng, spread_degrees):
 
 def on_cone(axis, opening, phi):
     ax, ay, az = axis
-    helper = (1.0, 0.0, 0.0) if abs(ax) < 0.9 else (0.0, 1.0, 0.0)
-    e1 = (ay * helper[2] - az * helper[1], az * helper[0] - ax * helper[2], ax * helper[1] - ay * helper[0])
+    reference = (1.0, 0.0, 0.0) if abs(ax) < 0.9 else (0.0, 1.0, 0.0)
+    e1 = (ay * reference[2] - az * reference[1], az * reference[0] - ax * reference[2], ax * reference[1] - ay * reference[0])
     norm = math.sqrt(sum(c * c for c in e1))
     e1 = tuple(c / norm for c in e1)
     e2 = (ay * e1[2] - az * e1[1], az * e1[0] - ax * e1[2], ax * e1[1] - ay * e1[0])
