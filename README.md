@@ -84,6 +84,7 @@ Open, each listed in `signoff/pending` with its figure:
   simulation, equivalence, crossings, extracted timing, power, drop, DRC,
   LVS) have not been run.
 - The cell count is 51,202 against the planned 38,000.
-- Coverage is not measured yet. RTL freeze has not been declared.
+- Coverage: lines 92.8%, branches 87.0% against 90% (`signoff --only
+  coverage`). RTL freeze has not been declared.
 
 The sign-off timing will be flat timing, since the block has one level.
