@@ -87,4 +87,12 @@ Open, each listed in `signoff/pending` with its figure:
 - Coverage: lines 92.8%, branches 87.0% against 90% (`signoff --only
   coverage`). RTL freeze has not been declared.
 
+Known weaknesses of the verification: two faults planted by hand in the
+bridge (no clear of the request toggle on a core reset, and a request
+synchronizer of two flops instead of three) were not caught by any bench run,
+because in zero-delay simulation a repeated access falls inside the sweep and
+is refused, and metastability is not modelled. A scratch bench with a
+randomly late first synchronizer stage caught the second one. Neither fault
+is in the design.
+
 The sign-off timing will be flat timing, since the block has one level.
