@@ -92,8 +92,7 @@ bridge (no clear of the request toggle on a core reset, and a request
 synchronizer of two flops instead of three) were not caught by any bench run,
 because in zero-delay simulation a repeated access falls inside the sweep and
 is refused, and metastability is not modelled. A scratch bench (not kept in
-the repository) with a
-randomly late first synchronizer stage caught the second one. Neither fault
-is in the design.
+the repository) with a randomly late first synchronizer stage caught the
+second one. Neither fault is in the design.
 
 The sign-off timing will be flat timing, since the block has one level.
