@@ -90,7 +90,9 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The grid script finds the bars by query and lays a met5 strap on
        each.
-     - grid check of ``signoff run --early`` in CI, and the IR run
+     - ``check_power_grid`` on both supplies at the end of the floorplan
+       stage, which stops the flow in CI if a macro is not reached; the IR
+       run of the full sign-off
    * - 10
      - Sixty-four 12 x 8 multiplications a cycle would make the refinement
        about 20,000 cells.
