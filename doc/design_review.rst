@@ -91,8 +91,8 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - The grid script finds the bars by query and lays a met5 strap on
        each.
      - ``check_power_grid`` on both supplies at the end of the floorplan
-       stage, which stops the flow in CI if a macro is not reached; the IR
-       run of the full sign-off
+       stage in CI, and the grid and IR checks of the full sign-off (not
+       run yet)
    * - 10
      - Sixty-four 12 x 8 multiplications a cycle would make the refinement
        about 20,000 cells.
