@@ -395,6 +395,14 @@ on ``ahb_clk``. The two are asynchronous, and only the bridge crosses between
 them. In the ``shift`` mode both clock pins are driven from one tester clock
 at 25 MHz and are timed as one group.
 
+The bridge holds each access in ``ahb_clk`` flops and passes a request toggle
+to the core. The core half copies the held address, size and direction into
+``clk`` flops on every edge, and starts the request one cycle after the toggle
+has passed its synchronizer, so the register file decodes from core flops.
+Only the held words and the copies cross between the clocks, under the
+crossing bound of 10 ns, and they are stable for at least two core cycles
+before they are used.
+
 ``rst_n`` resets the core and ``ahb_resetn`` the AHB half. Each domain has a
 reset synchronizer that asserts asynchronously and releases on the second
 edge of its own clock. ``test_mode`` bypasses both synchronizers so that the

@@ -162,20 +162,37 @@ module ophelia_ahb (
     .q     (request_seen)
   );
 
+  // The held address, size and direction are copied into the core domain
+  // while the request toggle passes its synchronizer, and the request starts
+  // one cycle after the toggle arrives. The register file's decode then runs
+  // from core flops, and only these copies cross under the 10 ns bound.
+  logic        request_arrived;
+  logic        copied_write;
+  logic [11:0] copied_addr;
+  logic [2:0]  copied_size;
+
+  always_ff @(posedge clk) begin
+    copied_write <= held_write;
+    copied_addr <= held_addr;
+    copied_size <= held_size;
+  end
+
   // While the AHB half is in reset, request is held low and the answer just
   // follows the request toggle, which clears the core half between accesses.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      request_arrived <= 1'b0;
       answer_toggle <= 1'b0;
     end else begin
-      answer_toggle <= request_seen;
+      request_arrived <= request_seen;
+      answer_toggle <= request_arrived;
     end
   end
 
-  assign request = bus_running && (request_seen != answer_toggle);
-  assign request_write = held_write;
-  assign request_addr = held_addr;
-  assign request_size = held_size;
+  assign request = bus_running && (request_arrived != answer_toggle);
+  assign request_write = copied_write;
+  assign request_addr = copied_addr;
+  assign request_size = copied_size;
   assign request_wdata = held_wdata;
 
 endmodule
