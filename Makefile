@@ -43,7 +43,7 @@ early: $(FLOW_BUILD)/3_place.odb
 test: test-sources test-flow
 
 test-sources:
-	signoff run signoff/ophelia.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/sources
+	signoff run signoff/ophelia.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/sources
 
 test-flow: place check-floorplan early
 

@@ -7,6 +7,7 @@ import os
 import random
 
 import ophelia_model as model
+import tables
 import workload
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -223,6 +224,47 @@ def limit_hits(axis, trial, width):
     return hits
 
 
+def sweep_rings(count=8, q=700):
+    """Ring events whose axes step through the bin centres, the fewest that make every zenith and azimuth bin a peak."""
+    # 29 is odd, so the zenith bins come round twice while the azimuth steps once through its 128 bins
+    candidates = []
+    for step in range(128):
+        zb, ab = 29 * step % 64, step
+        zenith = math.degrees(math.acos(tables.ZENITH_COS[zb] / 1024))
+        hits = ring_hits(zenith, 360.0 * (ab + 0.5) / 128, count, q)
+        bins = [bin_number for bin_number, _ in best_angles(hits)]
+        candidates.append((hits, {("zenith", bin_number >> 7) for bin_number in bins}
+                               | {("azimuth", bin_number & 127) for bin_number in bins}))
+
+    need = {("zenith", zb) for zb in range(64)} | {("azimuth", ab) for ab in range(128)}
+    chosen = []
+    while need:
+        hits, seen = max(candidates, key=lambda item: len(item[1] & need))
+        if not seen & need:
+            raise SystemExit(f"sweep: no ring makes these bins a peak {sorted(need)}")
+        chosen.append(hits)
+        need -= seen
+    return chosen
+
+
+def basis_saturations(d, config):
+    """Which of D, U and V the basis saturates for this hit, and in which direction."""
+    w = model.cross_axis(d, model.smallest_axis(d))
+    sc = model.clamped_norm(w)
+    k = (config.cone_sin * model.newton_step(sc, model.rsqrt_seed(sc))) >> 16
+    raw_u = [(k * wi) >> 10 for wi in w]
+    ux, uy, uz = (model.sat(value, 14) for value in raw_u)
+    dx, dy, dz = d
+    raw_v = [(dy * uz - dz * uy) >> 10, (dz * ux - dx * uz) >> 10, (dx * uy - dy * ux) >> 10]
+    raw_d = [(config.cone_cos * di) >> 10 for di in d]
+    found = set()
+    for name, values, bits in (("D", raw_d, 13), ("U", raw_u, 14), ("V", raw_v, 14)):
+        for value in values:
+            if value != model.sat(value, bits):
+                found.add((name, value > 0))
+    return found
+
+
 # cases
 
 def workload_case():
@@ -385,6 +427,32 @@ def small_events_case(name, seed, count, hits):
     return case
 
 
+def limits_case(name, cone_sin):
+    # With C = -2,048 a component of -2,048 makes D saturate high. V saturates only on the smallest axis,
+    # and against the sign of S, so each sign of S gets its own case.
+    case = Case(name, [model.cone_write(-2048, cone_sin)])
+    config = model.Config(case.writes)
+    corners = [tuple(-2048 if bit else 2047 for bit in ((n >> 2) & 1, (n >> 1) & 1, n & 1)) for n in range(8)]
+    edges = [(-2048, 0, 0), (0, -2048, 1), (5, 7, -2048), (-2048, -2048, 300), (1024, -2048, -1024)]
+    wanted = {("D", True), ("V", cone_sin < 0)}
+    seen = set()
+    for d in corners + edges:
+        seen |= basis_saturations(d, config)
+    if not wanted <= seen:
+        raise SystemExit(f"{name}: the hits do not reach {sorted(wanted - seen)}")
+    case.event(0xA00, [(d, 300 + 200 * i, 0) for i, d in enumerate(corners)])
+    case.event(0xA01, [(d, 1500 - 150 * i, 0) for i, d in enumerate(edges)])
+    case.event(0xA02, [(d, 4095, 0) for d in corners[::3] + edges[::2]])
+    return case
+
+
+def sweep_case():
+    case = Case("sweep")
+    for index, hits in enumerate(sweep_rings()):
+        case.event(0x900 + index, hits)
+    return case
+
+
 def all_cases():
     return [
         workload_case(),
@@ -396,6 +464,9 @@ def all_cases():
         window_case(),
         small_events_case("backpressure", 31, 3, 24),
         small_events_case("reset", 41, 3, 8),
+        sweep_case(),
+        limits_case("limits_high", 2047),
+        limits_case("limits_low", -2048),
     ]
 
 

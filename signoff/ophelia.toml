@@ -25,3 +25,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops at the floorplan and the chains are stitched by location after global placement"
+
+[[coverage.exclude]]
+module = "ophelia_cordic"
+text = ["default: value = 16'd0;"]
+reason = "atan() is only called with the constant indices 0 to 9 (iteration 0 in the first stage, 1 to 8 in rotate and 9 after the last register), so the default arm for 10 to 15 cannot be reached"

@@ -1173,6 +1173,28 @@ module ophelia_tb;
     check_counters();
     check_latency();
     if (test_name == "workload") workload_figures();
+
+    // Further geometry cases, each from a core reset
+    if (test_name == "poles") begin
+      play_from_reset("sweep", 1'b0);
+      play_from_reset("limits_high", 1'b0);
+      play_from_reset("limits_low", 1'b1);
+    end
+  endtask
+
+  // test_mode only bypasses the reset synchronizers, so a case played with it high must give the same
+  // results. It is raised while both resets are released, where the synchronizer and the pin agree.
+  task automatic play_from_reset(input string name, input bit bypass);
+    test_mode = bypass;
+    core_reset_pulse(MIN_RESET);
+    poll_until_served();
+    wait_sweep_end();
+    load_case(name);
+    apply_case_config();
+    append_case();
+    wait_stream_done();
+    check_counters();
+    check_latency();
   endtask
 
   task automatic workload_figures();
