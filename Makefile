@@ -10,7 +10,7 @@ PYTHON ?= python3
 LANES ?= 2
 JOBS ?= 8
 
-.PHONY: all model model-check bench mutants coverage early test test-sources test-flow clean
+.PHONY: all model model-check bench mutants coverage early signoff test test-sources test-flow clean
 
 all: test
 
@@ -38,6 +38,49 @@ include flow/flow.mk
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/ophelia.toml --early $(FLOW_BUILD)/3_place.odb -j $(JOBS) --out build/signoff/early
+
+# Physical figures that sign-off does not report
+# The slow corner's SPEF of the database is read when it exists, else the
+# clock report estimates parasitics from placement.
+PHYS_SYNTH ?= $(FLOW_BUILD)/1_synth.v
+PHYS_DB ?= $(FLOW_BUILD)/6_final.odb
+PHYS_SPEF ?= $(firstword $(wildcard $(basename $(PHYS_DB))_slow.spef $(basename $(PHYS_DB)).spef))
+PHYS_RUN = set -o pipefail; mkdir -p build/phys; PHYS_SYNTH=$(PHYS_SYNTH) PHYS_DB=$(PHYS_DB) PHYS_SPEF=$(PHYS_SPEF) PHYS_REPORTS=build/phys \
+    $(OPENROAD) -no_init -no_splash -exit scripts/phys/$(1).tcl 2>&1 | tee build/phys/$(1).rpt
+
+.PHONY: utilization cell-count clock-skew
+
+utilization:
+	$(call PHYS_RUN,utilization)
+
+cell-count:
+	$(call PHYS_RUN,cell_count)
+
+clock-skew:
+	$(call PHYS_RUN,clock_skew)
+
+# Gate-level scan shift and four-state reset simulations
+GATE_NETLIST ?= $(FLOW_BUILD)/6_final.v
+
+.PHONY: scan-sim xcheck
+
+scan-sim:
+	$(PYTHON) scripts/gate_level/scan_sim.py --netlist $(GATE_NETLIST) --build build/scan/shift
+
+xcheck:
+	$(PYTHON) scripts/gate_level/xcheck.py --netlist $(GATE_NETLIST) --build build/scan/xcheck
+
+# Full sign-off
+# Every stage to GDS, then the sign-off run, recorded, and the project's own
+# scripts. A failing script does not stop the others.
+SIGNOFF_RECORD ?= --record
+PROJECT_CHECKS := scan-sim xcheck utilization cell-count clock-skew
+
+signoff: $(GDS_FILE)
+	status=0; \
+	signoff run signoff/ophelia.toml -j $(JOBS) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # Continuous integration
 test: test-sources test-flow
