@@ -83,7 +83,9 @@ signoff: $(GDS_FILE)
 	exit $$status
 
 # Continuous integration
-test: test-sources test-flow
+# The source sign-off and the flow share nothing, so they run side by side.
+test:
+	$(MAKE) --no-print-directory -j2 test-sources test-flow
 
 test-sources:
 	signoff run signoff/ophelia.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/sources

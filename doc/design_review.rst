@@ -4,11 +4,13 @@ Design review
 
 The plan was reviewed before design work started, by reviewers who had only
 the requirements and the plan. They worked concrete cases through it and
-reported only faults they could show. A second reading of the plan later
-added three cases (24 to 26), and one change of the architecture after the
-first synthesis was reviewed in the same way (27). This table keeps each finding with its
-failing case, its severity, what was done about it, and the bench run or
-flow run that covers it. Bench runs are named by their ``+test`` argument.
+reported only faults they could show. A second reading of the plan later added
+three cases (24 to 26). Changes of the architecture that runs called for later
+are kept here with their failing cases in the same way: after the first
+synthesis (27) and after the first placement and routing (28, 29). This table
+keeps each finding with its failing case, its severity, what was done about
+it, and the bench run or flow run that covers it. Bench runs are named by
+their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +215,23 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
        inside the 2,048 allowed.
      - bench ``workload`` (``FIGURE end_to_result_cycles``), cell counts in
        ``runs/lanes.rst``
+   * - 28
+     - After placement the register file decoded the AHB address that the
+       bridge holds in ``ahb_clk`` flops, across the clocks, in 9.80 ns
+       against the 9.71 ns that the 10 ns crossing bound left.
+     - moderate
+     - The bridge copies address, size and direction into ``clk`` flops and
+       starts the request one cycle after the toggle arrives, so the decode
+       is timed within ``clk`` and only the copies cross.
+     - bench ``regs``, ``reset_core``, ``reset_ahb``, ``reset_both``;
+       crossing slack 6.9 ns after the clock tree
+   * - 29
+     - At 52,000 cells the plan's floorplan (276.7 um central channel, 38.9
+       um bank channels) does not route: early global routing overflowed by
+       133,124, and with a 456 um channel the bank channels still spilled
+       4,110 wires across the macros beside them.
+     - serious
+     - Central channel of 456.2 um and bank channels of 59.6 um, a die of
+       2,442.6 x 1,865.9 um. The starting utilization falls to 29.6% and the
+       outline to 1.31:1, both listed as open against the plan's targets.
+     - ``runs/floorplan.rst``, routing stage

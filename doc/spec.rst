@@ -470,18 +470,18 @@ read side of the column to its east.
      - Size
      - Holds
    * - die
-     - 2,380.5 x 1,686.4 um (1.41:1)
+     - 2,442.6 x 1,865.9 um (1.31:1)
      -
    * - core
-     - 2,380.5 x 1,642.9 um, 604 rows
+     - 2,442.6 x 1,822.4 um, 670 rows
      -
    * - central channel
-     - 276.7 um high
+     - 456.2 um high
      - input unit at the west end, lanes, crossbar at the centre of the
        banks, peak merge, refinement, result registers at the east end
    * - vertical channels
-     - 40.1 um at both die edges, 38.9 um between bank columns
-     - each bank's read and write logic beside its macro's pins
+     - 40.1 um at both die edges, 59.6 um between bank columns
+     - the macros' pins and the wires to their far ends
    * - register channel
      - 101.0 um, between columns 3 and 4
      - AHB slave, synchronizers and register file, under the AHB pins
@@ -490,21 +490,30 @@ read side of the column to its east.
      - routing to port 1's short side
 
 The widths come from the macros. Five columns of 416.54 um and six channels
-(five of about 40 um and one of 101 um) give the die's width, 2,380.5 um.
-The height is the two macro rows, the central channel and the strips. The
-floorplan script sizes the central channel from the synthesized cell area
-(with every flop counted at its scan twin's size, 525,851 um2 at two lanes)
-for 50% row utilization, and keeps every macro edge within about 1 um of a
-6.9 um global-routing tile edge, because a tile that a macro edge cuts
-loses half its tracks.
+(two of 40.1 um at the edges, three of 59.6 um between bank columns and one
+of 101 um) give the die's width, 2,442.6 um. The height is the two macro
+rows, the central channel and the strips. The floorplan script sizes the
+central channel from the synthesized cell area (with every flop counted at
+its scan twin's size, 526,302 um2 at two lanes) for 33% row utilization,
+and keeps every macro edge within about 1 um of a 6.9 um global-routing tile
+edge, because a tile that a macro edge cuts loses half its tracks.
+
+The plan sized the channel for 50% row utilization (a 276.7 um channel and
+bank channels of 38.9 um, a die of 2,380.5 x 1,686.4 um), which is 44% by
+the measure below. That floorplan does not route at this cell count. Early
+global routing overflowed by 133,124 across the central channel, and after
+the channel had grown to 456 um the remaining overflow sat in the bank
+channels and spilled across the macros beside them. The run record on the
+central channel (``runs/floorplan.rst``) has the steps and their figures.
 
 Utilization is measured as the standard-cell area over the core area less
-the macro footprints. The core is 3.911 mm2 and the macros take 2.845 mm2,
-which leaves 1.066 mm2 for cells. The synthesized cells (0.472 mm2 before
-scan) fill 44% of that. The strips hold no rows, so the rows alone run at
-about 50%. The flow limits global placement to 60% density, and to 51% where
-the ECOs will add logic: round the crossbar, in every bank channel, round the
-register file and at the input unit's charge register.
+the macro footprints. The core is 4.451 mm2 and the macros take 2.845 mm2,
+which leaves 1.606 mm2 for cells. The synthesized cells (0.475 mm2 before
+scan) fill 29.6% of that, against the plan's 44%. The strips hold no rows,
+so the rows alone run at 33%. The flow limits global placement to 60%
+density, and to 51% where the ECOs will add logic: round the crossbar, in
+every bank channel, round the register file and at the input unit's charge
+register.
 
 Pins sit on the edges that face their neighbours: the hit stream on the
 west edge and the results on the east edge, both at the central channel's

@@ -126,11 +126,11 @@ expect {$unplaced == 0} "$unplaced cells are not placed"
 expect {$strip_cells == 0} "$strip_cells cells in the north or south strip"
 expect {$macro_overlaps == 0} "$macro_overlaps cells overlap a macro"
 
-# Utilization by the plan's measure: cell area over the outline less the macros
+# Utilization by the plan's measure: cell area over the core less the macros
 set macro_area [expr {10 * 416.54 * 683.1}]
-set outline_area [expr {[um [$die dx]] * [um [$die dy]]}]
-set utilization [expr {$cell_area / ($outline_area - $macro_area)}]
-puts [format "utilization: %.1f%% of the outline less the macros (%.0f um2 of cells)" [expr {100 * $utilization}] $cell_area]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+puts [format "utilization: %.1f%% of the core less the macros (%.0f um2 of cells)" [expr {100 * $utilization}] $cell_area]
 expect {$utilization <= 0.62} [format "utilization %.1f%%, above 62%%" [expr {100 * $utilization}]]
 
 # Regions: cells over free row area, at most 85% where the ECOs add logic

@@ -9,13 +9,15 @@ FLOW_REPORTS := build/flow/reports
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_HASHES := $(FLOW_BUILD)/hashes
 FLOW_LIBRARY := flow/ophelia/setup.tcl $(wildcard flow/lib/*.tcl)
+PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
+SRAM_FLOW_LEF := build/flow/$(SRAM).lef
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place route-early flow-report check-floorplan flow-hash-force
+.PHONY: synth floorplan place cts route finish route-early flow-report check-floorplan flow-hash-force
 
 flow-hash-force:
 
@@ -28,9 +30,12 @@ $(FLOW_HASHES)/$(1): $(2) flow-hash-force
 endef
 
 $(eval $(call stage_hash,synth,design.json $(RTL_FILES) flow/synth.tcl flow/ophelia/setup.tcl,LANES=$(LANES)))
-$(eval $(call stage_hash,floorplan,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/ophelia/floorplan.tcl flow/ophelia/grid.tcl constraints/func.sdc $(FLOW_LIBRARY) $(SRAM_FLOW_LIBS),))
+$(eval $(call stage_hash,floorplan,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/ophelia/floorplan.tcl flow/ophelia/grid.tcl constraints/func.sdc $(FLOW_LIBRARY) $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEF),))
 $(eval $(call stage_hash,place,$(FLOW_BUILD)/2_floorplan.odb flow/place.tcl constraints/func.sdc $(FLOW_LIBRARY),))
-$(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,cts,$(FLOW_BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,route,$(FLOW_BUILD)/4_cts.odb flow/route.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_route.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl flow/ophelia/routing.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 
 # SRAM timing view for the flow
@@ -39,6 +44,14 @@ $(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constr
 build/flow/$(SRAM)_%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' -e '1s/^library *(\([^)]*\))/library (\1_$*)/' $< > $@
+
+# SRAM abstract for the flow
+# The kit's LEF gives the macro's inputs no gate area, so antenna checks and
+# repair would pass nets into it that break the rule in the GDS. Each input
+# pin gets the gate area of a small cell's input.
+$(SRAM_FLOW_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Synthesis
 synth: $(FLOW_BUILD)/1_synth.v
@@ -66,6 +79,30 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_HASHES)/place
 	STAGE_INPUT=$(FLOW_BUILD)/2_floorplan.odb STAGE_OUTPUT=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/3_place.log flow/place.tcl
 
+# Clock trees and repair on them
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_HASHES)/cts
+	@mkdir -p $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_BUILD)/3_place.odb STAGE_OUTPUT=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
+
+# Global and detailed routing, antennas and fill
+route: $(FLOW_BUILD)/5_route.odb
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/route
+	@mkdir -p $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_BUILD)/4_cts.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_route.log flow/route.tcl
+
+# Final database, DEF, netlist and parasitics
+finish: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_HASHES)/finish
+	@mkdir -p $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
+
 # Early global routing for congestion
 route-early: $(FLOW_REPORTS)/overflow.rpt
 
@@ -86,3 +123,5 @@ $(FLOW_REPORTS)/timing_units.rpt: $(FLOW_HASHES)/report
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+
+include flow/gds/gds.mk

@@ -2,7 +2,12 @@
 source [file join [file dirname [info script]] ophelia setup.tcl]
 source [file join [file dirname [info script]] lib flow.tcl]
 
-open_stage $env(STAGE_INPUT)
+# Timing as sign-off's functional mode sees it, with the test pins held
+read_timing_libraries
+read_db $env(STAGE_INPUT)
+set ::scan_free 0
+read_sdc $sdc_func
+set_wire_models
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir
 estimate_parasitics -placement

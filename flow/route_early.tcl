@@ -6,19 +6,13 @@ open_stage $env(STAGE_INPUT)
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir
 
-# Track reserves
-# met1 keeps half its tracks for pin access beside the rails, and the
-# upper layers keep a margin for the detailed router.
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Track reserves, as the routing stage sets them
+source [file join [file dirname [info script]] ophelia routing.tcl]
 
 set tile_origin [[odb::dbStringProperty_find [ord::get_db_block] routing_tile_origin] getValue]
 global_route -grid_origin [lmap value $tile_origin {ord::microns_to_dbu $value}] \
     -congestion_report_file [file join $report_dir congestion_markers.rpt] \
-    -allow_congestion -verbose
+    -resistance_aware -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -33,6 +27,6 @@ foreach control {Nets/Power Nets/Ground Misc/Instances/Names} {
 foreach layer {All met1 met2 met3 met4} {
     gui::set_heatmap Routing Layer $layer
     gui::set_heatmap Routing rebuild
-    save_image -width 1200 {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} \
+    save_image -width 800 {*}$hidden -display_option {{Heat Maps/Routing Congestion} true} \
         [file join $report_dir congestion_$layer.png]
 }

@@ -11,6 +11,11 @@ gds = "$build/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0[*]", "*/u_macro/addr1[*]", "*/u_macro/wmask0[*]"]
+reason = "the SRAM's typical-only Liberty limits these inputs to 0.04 ns of transition, which no cell of the kit drives at the slow corner; its setup and hold tables are flat in slew, so the pins are held to the SDC's 0.5 ns"
 
 [[mode]]
 name = "func"

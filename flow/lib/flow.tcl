@@ -1,19 +1,14 @@
 # Common procedures of the flow
 
 proc read_kit {} {
-    global tech_lef cell_lef sram_lef corners corner_lib sram_lib threads
-    set_thread_count $threads
+    global tech_lef cell_lef sram_lef
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
-    define_corners {*}$corners
-    foreach corner $corners {
-        read_liberty -corner $corner $corner_lib($corner)
-        read_liberty -corner $corner $sram_lib($corner)
-    }
+    read_timing_libraries
 }
 
-proc read_libs_only {} {
+proc read_timing_libraries {} {
     global corners corner_lib sram_lib threads
     set_thread_count $threads
     define_corners {*}$corners
@@ -25,7 +20,7 @@ proc read_libs_only {} {
 
 # A stage starts from the previous stage's database.
 proc open_stage {db} {
-    read_libs_only
+    read_timing_libraries
     read_db $db
     read_constraints
     set_wire_models

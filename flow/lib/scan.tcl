@@ -101,9 +101,8 @@ proc add_net {name} {
     return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Stitch the scan flops into balanced chains by location. Domains follow one
-# another, the smaller first, and a lockup latch on the launching clock
-# sits where a chain passes from one to the next. A flop whose name the
+# Stitch the scan flops into balanced chains by location. A lockup latch on
+# the launching clock sits where a chain passes from one domain to another. A flop whose name the
 # expression avoid matches never ends a chain.
 proc stitch_scan_chains {scan_masters chain_count in_prefix out_prefix lockup_master buffer_master avoid} {
     set block [ord::get_db_block]
@@ -116,11 +115,19 @@ proc stitch_scan_chains {scan_masters chain_count in_prefix out_prefix lockup_ma
         }
         dict lappend domains $root $inst
     }
+    # The largest domain runs through every chain. The others sit in the
+    # middle of the first chain, so that each chain starts and ends in the
+    # largest domain and its scan ports never cross between clocks.
+    set roots [lsort -command {apply {{a b} {upvar domains d; expr {[llength [dict get $d $b]] - [llength [dict get $d $a]]}}}} [dict keys $domains]]
     set order {}
-    foreach root [lsort -command {apply {{a b} {upvar domains d; expr {[llength [dict get $d $a]] - [llength [dict get $d $b]]}}}} [dict keys $domains]] {
-        foreach inst [band_order [dict get $domains $root] 60000] {
-            lappend order [list $inst $root]
-        }
+    foreach inst [band_order [dict get $domains [lindex $roots 0]] 60000] {
+        lappend order [list $inst [lindex $roots 0]]
+    }
+    set middle [expr {[llength $order] / $chain_count / 2}]
+    foreach root [lrange $roots 1 end] {
+        set inserted [lmap inst [band_order [dict get $domains $root] 60000] {list $inst $root}]
+        set order [linsert $order $middle {*}$inserted]
+        incr middle [llength $inserted]
     }
 
     set total [llength $order]
@@ -143,10 +150,10 @@ proc stitch_scan_chains {scan_masters chain_count in_prefix out_prefix lockup_ma
         foreach member $members {
             lassign $member inst root
             if {$previous_root ne "" && $root ne $previous_root} {
-                set latch [add_cell $lockup_master "scan_lockup_$chain" $previous_inst]
+                set latch [add_cell $lockup_master "scan_lockup_${chain}_$latches" $previous_inst]
                 [$latch findITerm D] connect $previous_net
                 [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
-                set previous_net [add_net "scan_lockup_${chain}_q"]
+                set previous_net [add_net "scan_lockup_${chain}_${latches}_q"]
                 [$latch findITerm Q] connect $previous_net
                 incr latches
             }
@@ -250,7 +257,7 @@ proc buffer_tree {net_name size buffer} {
             set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
             set name "${net_name}_tree_${level}_$count"
-            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
             set leaf [odb::dbNet_create $block $name]

@@ -8,7 +8,11 @@
 set macro_width 416.54
 set macro_height 683.1
 set edge_channel 40.13
-set bank_channel 38.86
+# The bank channels are three tiles wider than the plan's 38.86 um. Each
+# carries the write pins of the column to its west, the read pins of the
+# column to its east and the far-end address wires, and at 38.86 um the
+# global route spilled across the macros beside them.
+set bank_channel 59.56
 set register_channel 100.96
 set channel_widths [list $edge_channel $bank_channel $bank_channel $register_channel $bank_channel $edge_channel]
 
@@ -36,17 +40,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Rows and strips
 # The central channel takes the rows that the cells need at the starting
-# row utilization, and at least the 594 rows of a 249.5 um channel. Among
-# those row counts, the first is taken whose north macro edges end within
-# 1.1 um of a routing tile edge. The strips above and below the rows
-# carry port 1's address to the macros' far ends and hold no cells. Rows
-# start on the die's 2.72 um row grid.
-set row_utilization 0.50
+# row utilization, and at least the 594 rows of a 249.5 um channel. The
+# strips above and below the rows carry port 1's address to the macros'
+# far ends and hold no cells. Rows start on the die's 2.72 um row grid.
+#
+# Port 0's short side faces the central channel, and its pins lie within
+# 1.06 um of the macro edge. A routing tile that the edge cuts near its
+# middle has almost no tracks, and a pin inside it overflows however wide
+# the channel is. The router's 6.9 um tiles therefore start 1.08 um below
+# the south macros' north edge, and the row count is the first whose north
+# macros' south edge lies 0.54 to 1.62 um below a tile edge. The macros are
+# exactly 99 tiles tall, so their far edges are cut near the tile edge the
+# other way, where the strips leave the pins' wires room.
+set row_utilization 0.33
 set strip 21.76
 set macro_area [expr {10 * $macro_width * $macro_height}]
 set needed_height [expr {($cell_area / $row_utilization + $macro_area) / $die_width}]
 set row_count [expr {max(594, int(ceil($needed_height / 2.72)))}]
-while {fmod($row_count * 2.72, 6.9) < 0.54 || fmod($row_count * 2.72, 6.9) > 1.62} {
+set tile 6.9
+set tile_origin_y [expr {fmod($strip + $macro_height - 1.08, $tile)}]
+proc north_edge_gap {rows} {
+    global strip macro_height tile tile_origin_y
+    set north_bottom [expr {$strip + $rows * 2.72 - $macro_height}]
+    return [expr {fmod(fmod($tile_origin_y - $north_bottom, $tile) + $tile, $tile)}]
+}
+while {[north_edge_gap $row_count] < 0.54 || [north_edge_gap $row_count] > 1.62} {
     incr row_count
 }
 set core_bottom $strip
@@ -101,11 +119,8 @@ make_tracks
 cut_rows -halo_width_x 1.38 -halo_width_y 1.36
 
 # Global-routing tiles
-# The router's 6.9 um tiles start 0.54 um above the south macros' bottom
-# edge (modulo a tile), so the north macros' edges end at most 1.08 um
-# into a tile. The routing stage reads the origin back from the block.
-set tile 6.9
-set tile_origin_y [expr {fmod($south_macro_y + 0.54, $tile)}]
+# The origin chosen with the rows above is kept on the block, and the
+# routing stages read it back.
 odb::dbStringProperty_create [ord::get_db_block] routing_tile_origin [list 0 $tile_origin_y]
 
 # Regions

@@ -20,9 +20,10 @@ set site unithd
 # SRAM macro
 # The kit has only a typical view. The flow reads one copy of it for each
 # corner, without the 0.04 ns pin limit (see the SDC) and under the
-# corner's own library name, written to build/flow by make.
+# corner's own library name, and a copy of the LEF with antenna gate areas,
+# all written to build/flow by make.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set sram_lef $kit_ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_lef [file join $flow_build $sram_master.lef]
 set sram_lib_kit $kit_ref/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
 
 # Corners
@@ -77,10 +78,24 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 
 # Placement
 # The placer diverged on this floorplan at target densities of 0.68 and
-# above (GPL-0998). Where the ECOs add logic, cells fill at most 85% of
-# the target, which keeps 15% of that area free.
+# above (GPL-0998). At 0.5 the cells spread into the bank channels, but
+# the wires grew by 7% and the early global route overflowed twice as
+# much as at 0.6. Where the ECOs add logic, cells fill at most 85% of the
+# target, which keeps 15% of that area free.
 set place_density 0.60
 set eco_density [expr {0.85 * $place_density}]
+
+# Timing repair
+# Hold is repaired with 0.1 ns to spare, to cover the step from estimated
+# to extracted parasitics at the fast corner.
+set setup_margin 0.05
+set hold_margin 0.10
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cluster_size 20
+set clock_cluster_diameter 60
 
 # Routing layers
 set signal_layers met1-met4
@@ -90,6 +105,7 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
 # Physical cells
+set antenna_diode sky130_fd_sc_hd__diode_2
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
