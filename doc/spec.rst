@@ -543,3 +543,20 @@ Scan is full. Eight chains of balanced length run from ``scan_in[i]`` to
 ties ``scan_out`` low. ``scan_en`` drives the test enable of every clock gate,
 and no chain ends on a synchronizer's first stage or mixes the two clocks
 without a lockup latch.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``79ffef2``, the bridge change that moved the
+register decode into the core domain. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, given in its
+commit message.
+
+At freeze the synthesized cells take 474,994 um2 before scan (52,447 cells).
+At the plan's 44% starting utilization that area needs 1,079,532 um2 of free
+core, and with the ten macros (2,845,385 um2) a core of 3,924,917 um2. On
+the plan's width of 2,380.5 um this is a core 1,648.8 um high and a die of
+2,380.5 x 1,692.3 um, ``die_area_um2`` = 4,028,516, an outline of 1.41:1.
+That outline does not route (see Floorplan), so the block is built on the
+die of 2,442.6 x 1,863.2 um (4,551,052 um2, 1.31:1), which the
+utilization and outline targets record as misses.

@@ -17,7 +17,7 @@ SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
 SRAM_FLOW_LEF := build/flow/$(SRAM).lef
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts route finish route-early flow-report check-floorplan flow-hash-force
+.PHONY: synth floorplan place cts route finish picture route-early flow-report check-floorplan flow-hash-force
 
 flow-hash-force:
 
@@ -102,6 +102,14 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_HASHES)/finish
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
 	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
+
+# Picture of the final layout
+picture: $(FLOW_REPORTS)/final_layout.png
+
+$(FLOW_REPORTS)/final_layout.png: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
+	@mkdir -p $(FLOW_REPORTS)
+	STAGE_INPUT=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
 # Early global routing for congestion
 route-early: $(FLOW_REPORTS)/overflow.rpt

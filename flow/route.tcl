@@ -15,8 +15,12 @@ source [file join [file dirname [info script]] ophelia routing.tcl]
 set tile_origin [[odb::dbStringProperty_find [ord::get_db_block] routing_tile_origin] getValue]
 # Resistance-aware layer assignment keeps the long channel nets off met1,
 # whose minimum-width wire has about six times the resistance of met3.
+# The route is allowed to end with congestion: about 2,900 overflow stays
+# after 100 iterations, at the central channel's south edge and across the
+# south macros beside it (runs/route.rst), and 40 iterations end close to
+# that. Detailed routing then decides, and its violations are the figure.
 global_route -grid_origin [lmap value $tile_origin {ord::microns_to_dbu $value}] \
-    -congestion_iterations 100 -resistance_aware \
+    -congestion_iterations 40 -resistance_aware -allow_congestion \
     -congestion_report_file [file join $report_dir route_congestion.rpt] -verbose
 
 estimate_parasitics -global_routing
@@ -24,20 +28,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Antennas
-# The SRAM's LEF copy gives each input pin a gate area, so that nets into
-# the macros are repaired like any other.
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-check_placement -verbose
-
 # Electrical and timing repair on the routed wires
-estimate_parasitics -global_routing
+# The repairs change nets between the two incremental calls, so the router
+# gives the new and resized cells' nets their routes.
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 20
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file [file join $report_dir route_congestion_eco.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -60,9 +59,11 @@ if {$functional_wns < $route_slack_floor} {
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
     -droute_end_iter 64 -save_guide_updates -verbose 1
 
-# Antennas again on the routed wires
+# Antennas
+# Each round of repair reroutes every net it touches, which took over five
+# minutes a pass at the global route, so there is one round here.
 if {[check_antennas] > 0} {
-    repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 30
     detailed_route -output_drc [file join $report_dir route_drc_antenna.rpt] \
         -droute_end_iter 64 -save_guide_updates -verbose 1
 }

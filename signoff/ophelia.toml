@@ -35,3 +35,53 @@ reason = "the flops are swapped for scan flops at the floorplan and the chains a
 module = "ophelia_cordic"
 text = ["default: value = 16'd0;"]
 reason = "atan() is only called with the constant indices 0 to 9 (iteration 0 in the first stage, 1 to 8 in rotate and 9 after the last register), so the default arm for 10 to 15 cannot be reached"
+
+# Clock crossings of the register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_ahb.answer_toggle"]
+reason = "the request and answer toggles pass three flops on the receiving side (doc/spec.rst, Clocks and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.released", "u_core_reset.u_sync.stage"]
+modes = ["func"]
+reason = "the core reset pin asserts asynchronously and releases through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bus_reset.released", "u_core_reset.released"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domain only through a two-flop synchronizer, where it clears that half of the bridge between accesses"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.held_write", "u_ahb.held_size", "u_ahb.held_addr"]
+to = ["u_ahb.request_write", "u_ahb.request_size", "u_ahb.request_addr"]
+modes = ["func"]
+reason = "the core copies the held access on every clk edge; a copy can settle wrong only in a cycle where the held words change, and the request that uses the copies starts one cycle after the request toggle has passed its three-flop synchronizer, at least two core cycles after the held words last changed (bench runs regs and reset_*)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_wdata"]
+modes = ["func"]
+reason = "the held write data reaches the register file's flops only through a write enable that follows the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_error", "u_regs.response_rdata"]
+to = ["u_ahb.ahb_rdata", "u_ahb.ahb_readyout", "u_ahb.ahb_resp"]
+modes = ["func"]
+reason = "the held answer is taken on ahb_clk only once the answer toggle has passed its three-flop synchronizer"
+
+# Cells and inputs the structure check would flag
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the launching clock where a scan chain passes between clk and ahb_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "hit_data[58]", "hit_data[59]", "hit_data[60]", "hit_data[61]"]
+reason = "AHB-Lite's ahb_trans[0] only tells BUSY from IDLE and SEQ from NONSEQ, which this single-beat slave treats alike; hit_data[61:58] are unused bits of a hit beat (doc/spec.rst, Framing and the hit buffer)"

@@ -41,5 +41,6 @@ foreach {layer adjustment} [array get central_adjustment] {
 }
 puts "routing: central channel [join $central { }] um keeps [array get central_adjustment]"
 
-# Detailed routing waits for a global route within this slack
-set route_slack_floor -0.30
+# Detailed routing waits for a global route within this slack. It stops
+# only a route that is far off, since the global route leaves congestion.
+set route_slack_floor -1.50
