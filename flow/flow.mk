@@ -17,7 +17,7 @@ SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
 SRAM_FLOW_LEF := build/flow/$(SRAM).lef
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts route finish picture route-early flow-report check-floorplan flow-hash-force
+.PHONY: synth floorplan place cts grt route finish picture route-early flow-report check-floorplan flow-hash-force
 
 flow-hash-force:
 
@@ -33,7 +33,8 @@ $(eval $(call stage_hash,synth,design.json $(RTL_FILES) flow/synth.tcl flow/ophe
 $(eval $(call stage_hash,floorplan,$(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/ophelia/floorplan.tcl flow/ophelia/grid.tcl constraints/func.sdc $(FLOW_LIBRARY) $(SRAM_FLOW_LIBS) $(SRAM_FLOW_LEF),))
 $(eval $(call stage_hash,place,$(FLOW_BUILD)/2_floorplan.odb flow/place.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,cts,$(FLOW_BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_LIBRARY),))
-$(eval $(call stage_hash,route,$(FLOW_BUILD)/4_cts.odb flow/route.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,grt,$(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_route.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl flow/ophelia/routing.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constraints/func.sdc $(FLOW_LIBRARY),))
@@ -87,12 +88,20 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_HASHES)/cts
 	STAGE_INPUT=$(FLOW_BUILD)/3_place.odb STAGE_OUTPUT=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
 
-# Global and detailed routing, antennas and fill
+# Global routing
+grt: $(FLOW_BUILD)/5_1_grt.odb
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_HASHES)/grt
+	@mkdir -p $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_BUILD)/4_cts.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_1_grt.log flow/global_route.tcl
+
+# Detailed routing, antennas and fill
 route: $(FLOW_BUILD)/5_route.odb
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/route
 	@mkdir -p $(FLOW_LOGS)
-	STAGE_INPUT=$(FLOW_BUILD)/4_cts.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	STAGE_INPUT=$(FLOW_BUILD)/5_1_grt.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
 	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_route.log flow/route.tcl
 
 # Final database, DEF, netlist and parasitics

@@ -64,6 +64,69 @@ extracted ones.
      -
      -
      - ``placement.rst``
+   * - early global routing, central channel 366.4 um, reserves 0.5 / 0.3 / 0.15 / 0.15
+     - global route
+     - -3.10
+     - -186.9
+     -
+     - 67,522
+     -
+     - die 2,380.5 x 1,776.2 um
+     - ``floorplan.rst``
+   * - early global routing, central channel 366.4 um, reserves 0.3 / 0.25 / 0.15 / 0.1
+     - global route
+     - -3.65
+     - -397.5
+     -
+     - 49,908
+     -
+     - die 2,380.5 x 1,776.2 um
+     - ``floorplan.rst``
+   * - early global routing, central channel 456.2 um
+     - global route
+     - -3.55
+     - -116.2
+     -
+     - 3,767
+     -
+     - die 2,380.5 x 1,865.9 um
+     - ``floorplan.rst``
+   * - routing stage, central channel 456.2 um, after the clock tree
+     - global route (stopped)
+     -
+     -
+     -
+     - 4,110
+     -
+     - die 2,380.5 x 1,865.9 um
+     - ``floorplan.rst``
+   * - routing stage, bank channels 59.56 um
+     - global route (stopped)
+     -
+     -
+     -
+     - 3,083
+     -
+     - die 2,442.6 x 1,865.9 um
+     - ``floorplan.rst``
+   * - clock tree, widened floorplan
+     - clock tree
+     - 0.42
+     - 0.00
+     - 0.08
+     -
+     -
+     - 65,692 logic cells, die 2,442.6 x 1,863.2 um
+     - ``route.rst``
+   * - routing stage's global route, widened floorplan
+     - global route
+     - -6.03
+     - -708.5
+     - -1.34
+     - 2,631
+     -
+     - die 2,442.6 x 1,863.2 um
+     - ``route.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

@@ -40,7 +40,3 @@ foreach {layer adjustment} [array get central_adjustment] {
     set_global_routing_region_adjustment $central -layer $layer -adjustment $adjustment
 }
 puts "routing: central channel [join $central { }] um keeps [array get central_adjustment]"
-
-# Detailed routing waits for a global route within this slack. It stops
-# only a route that is far off, since the global route leaves congestion.
-set route_slack_floor -1.50
