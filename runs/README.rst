@@ -5,7 +5,7 @@ Runs
 Each run that decided something has a record beside this table. Slack is at
 ss_100C_1v60 (setup) and ff_n40C_1v95 with ss_100C_1v60 (hold) as the flow
 repairs them, with placement or global-routing parasitics, not sign-off's
-extracted ones.
+extracted ones, except the last row, which is sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +126,15 @@ extracted ones.
      - 2,631
      -
      - die 2,442.6 x 1,863.2 um
+     - ``route.rst``
+   * - detailed routing and sign-off, widened floorplan
+     - GDS
+     - -5.75
+     - -386.4
+     - -1.58
+     - 2,631
+     - 8,024 router, 1,786 KLayout
+     - 659,885 um2 of cells, die 4,551,052 um2
      - ``route.rst``
 
 The four-lane placement was a development run of the flow, made before the

@@ -63,7 +63,53 @@ Detailed routing
 ================
 
 The first pass of the detailed router left 115,591 violations, most of them
-met1 shorts (54,471), and took 20 minutes on eight threads; the second pass
-was at 99,701 after four minutes. The stage stops the router after its
-fifth pass.
+met1 shorts (54,471), and took 20 minutes on eight threads. The stage stops
+the router after its sixth pass, since each pass took 10 to 13 minutes::
 
+    pass        0        1       2       3       4      5
+    violations  115,591  62,679  56,690  23,382  12,131  8,024
+
+Antennas were checked after routing and not repaired::
+
+    [INFO ANT-0002] Found 1052 net violations.
+    [INFO ANT-0001] Found 1219 pin violations.
+
+Sign-off
+========
+
+``make signoff`` on commit ``8a605da`` took 22 minutes from the routed
+database (finish, GDS, the sign-off run and the project's checks). Bench on
+the final netlist, equivalence with the synthesized netlist, crossings,
+structure, placement, macros, grid, power (84.0 mW, an estimate on the
+SRAM's typical Liberty and its 2 mW), IR drop, parasitics and the
+constraint checks pass. What fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - routing
+     - 8,024 violations (2,973 met1 shorts, 1,590 met1 spacing, 834 met4 spacing)
+   * - drc
+     - 1,786 markers (1,154 m1.2, 270 m2.2, 235 m4.2)
+   * - lvs
+     - 213 shorts, 269 faults at the macros' edges
+   * - antenna
+     - 1,052 nets
+   * - slack
+     - setup -5.75 ns, hold -1.58 ns at ss_100C_1v60
+   * - electrical
+     - 16,117 pins over the slew limit at ss_100C_1v60
+   * - clocks
+     - port skew 2.27 ns on ``clk``, clock-pin slew 1,046 ps at tt
+   * - rtl
+     - 428 of 8,166 registers differ from the RTL
+
+With extracted parasitics the ``clk`` tree's insertion delay runs from
+2.27 to 7.11 ns (``make clock-skew``), against 1.22 to 3.53 ns on
+placement estimates, because its routed nets detour through the congested
+channel. The next pass needs the overflow's cause found at the global
+route, timing and electrical repair that completes on routed wires (or an
+ECO round on the routed database), antenna repair, and a clock tree that
+balances the gated branches. The rtl figure was not investigated.
