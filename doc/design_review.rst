@@ -231,7 +231,7 @@ their ``+test`` argument.
        133,124, and with a 456 um channel the bank channels still spilled
        4,110 wires across the macros beside them.
      - serious
-     - Central channel of 456.2 um and bank channels of 59.6 um, a die of
-       2,442.6 x 1,865.9 um. The starting utilization falls to 29.6% and the
+     - Central channel of 453.5 um and bank channels of 59.6 um, a die of
+       2,442.6 x 1,863.2 um. The starting utilization falls to 29.7% and the
        outline to 1.31:1, both listed as open against the plan's targets.
      - ``runs/floorplan.rst``, routing stage

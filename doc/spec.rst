@@ -470,13 +470,13 @@ read side of the column to its east.
      - Size
      - Holds
    * - die
-     - 2,442.6 x 1,865.9 um (1.31:1)
+     - 2,442.6 x 1,863.2 um (1.31:1)
      -
    * - core
-     - 2,442.6 x 1,822.4 um, 670 rows
+     - 2,442.6 x 1,819.7 um, 669 rows
      -
    * - central channel
-     - 456.2 um high
+     - 453.5 um high
      - input unit at the west end, lanes, crossbar at the centre of the
        banks, peak merge, refinement, result registers at the east end
    * - vertical channels
@@ -507,9 +507,9 @@ channels and spilled across the macros beside them. The run record on the
 central channel (``runs/floorplan.rst``) has the steps and their figures.
 
 Utilization is measured as the standard-cell area over the core area less
-the macro footprints. The core is 4.451 mm2 and the macros take 2.845 mm2,
-which leaves 1.606 mm2 for cells. The synthesized cells (0.475 mm2 before
-scan) fill 29.6% of that, against the plan's 44%. The strips hold no rows,
+the macro footprints. The core is 4.445 mm2 and the macros take 2.845 mm2,
+which leaves 1.599 mm2 for cells. The synthesized cells (0.475 mm2 before
+scan) fill 29.7% of that, against the plan's 44%. The strips hold no rows,
 so the rows alone run at 33%. The flow limits global placement to 60%
 density, and to 51% where the ECOs will add logic: round the crossbar, in
 every bank channel, round the register file and at the input unit's charge

@@ -102,8 +102,9 @@ pins of banks 0 and 4, the read pins of banks 1 and 5 and wires to the
 macros' far ends. The central channel itself had 201. The three bank
 channels were therefore widened by three routing tiles to 59.56 um, which
 keeps every macro edge on the tile grid, and the rows were set for 33%
-utilization so that the central channel stays at 456.2 um. The die becomes
-2,442.6 x 1,865.9 um (1.31:1).
+utilization so that the central channel stays at about 456 um. The die
+became 2,442.6 x 1,865.9 um (1.31:1), and 2,442.6 x 1,863.2 um (a 453.5 um
+channel) once the rows were chosen for the tile grid (``runs/route.rst``).
 
 The router's regional reserve was tried for the channels: a region on met2
 or met4 made its resource table count tens of millions of tracks (for met2
@@ -115,7 +116,7 @@ What it costs
 =============
 
 The routed floorplan breaks two of the plan's targets, the starting
-utilization of 44% (29.6% now) and the outline of about 1.4:1 (1.31:1).
+utilization of 44% (29.7% now) and the outline of about 1.4:1 (1.31:1).
 Both stand in the pending list. With the design at 52,447 cells, against
 the plan's estimate of 38,000, the plan's 44% outline has no room for the
 wiring in its channels on four metal layers.
