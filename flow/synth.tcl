@@ -27,6 +27,16 @@ setattr -mod -unset keep_hierarchy $design
 flatten
 opt_clean -purge
 
+# Arrays of registers
+# Unpacked arrays come in as memories. Mapped here, before the memory passes
+# can merge words into wider ones, each flop keeps the name of its RTL element
+# (stage_vector[4][12], not stage_vector[1][62]), which the comparison with
+# the RTL relies on.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Generic synthesis
 # Adders get a Kogge-Stone carry network and stay out of the kit's full
 # adder cell, which takes 1.2 ns at the slow corner. ABC then maps every

@@ -162,19 +162,25 @@ module ophelia_ahb (
     .q     (request_seen)
   );
 
-  // The held address, size and direction are copied into the core domain
-  // while the request toggle passes its synchronizer, and the request starts
-  // one cycle after the toggle arrives. The register file's decode then runs
-  // from core flops, and only these copies cross under the 10 ns bound.
+  // The held address, size and direction are copied into the core domain in
+  // the cycle the request toggle leaves its synchronizer, and the request
+  // starts from the copies one cycle later. The held words have been stable
+  // for the whole of the synchronizer's delay by then, and the register
+  // file's decode runs from core flops.
   logic        request_arrived;
+  logic        copy;
   logic        copied_write;
   logic [11:0] copied_addr;
   logic [2:0]  copied_size;
 
+  assign copy = request_seen != request_arrived;
+
   always_ff @(posedge clk) begin
-    copied_write <= held_write;
-    copied_addr <= held_addr;
-    copied_size <= held_size;
+    if (copy) begin
+      copied_write <= held_write;
+      copied_addr <= held_addr;
+      copied_size <= held_size;
+    end
   end
 
   // While the AHB half is in reset, request is held low and the answer just

@@ -40,6 +40,7 @@ reason = "atan() is only called with the constant indices 0 to 9 (iteration 0 in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request_toggle", "u_ahb.answer_toggle"]
+stages = 3
 reason = "the request and answer toggles pass three flops on the receiving side (doc/spec.rst, Clocks and resets)"
 
 [[crossing]]
@@ -56,11 +57,11 @@ modes = ["func"]
 reason = "each domain's synchronized reset reaches the other domain only through a two-flop synchronizer, where it clears that half of the bridge between accesses"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_ahb.held_write", "u_ahb.held_size", "u_ahb.held_addr"]
 to = ["u_ahb.request_write", "u_ahb.request_size", "u_ahb.request_addr"]
 modes = ["func"]
-reason = "the core copies the held access on every clk edge; a copy can settle wrong only in a cycle where the held words change, and the request that uses the copies starts one cycle after the request toggle has passed its three-flop synchronizer, at least two core cycles after the held words last changed (bench runs regs and reset_*)"
+reason = "the core loads its copies of the held access only in the cycle the request toggle leaves its three-flop synchronizer, and the held words do not change between the take of an access and its answer"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,6 +75,60 @@ from = ["u_regs.response_error", "u_regs.response_rdata"]
 to = ["u_ahb.ahb_rdata", "u_ahb.ahb_readyout", "u_ahb.ahb_resp"]
 modes = ["func"]
 reason = "the held answer is taken on ahb_clk only once the answer toggle has passed its three-flop synchronizer"
+
+# Constant flops that synthesis removes
+[[retimed]]
+registers = [
+  "g_lane[0].u_lane.product_sum[0][0]",
+  "g_lane[0].u_lane.product_sum[0][1]",
+  "g_lane[0].u_lane.product_sum[0][2]",
+  "g_lane[0].u_lane.product_sum[0][3]",
+  "g_lane[0].u_lane.product_sum[1][0]",
+  "g_lane[0].u_lane.product_sum[1][1]",
+  "g_lane[0].u_lane.product_sum[1][2]",
+  "g_lane[0].u_lane.product_sum[1][3]",
+  "g_lane[0].u_lane.product_sum[2][0]",
+  "g_lane[0].u_lane.product_sum[2][1]",
+  "g_lane[0].u_lane.product_sum[2][2]",
+  "g_lane[0].u_lane.product_sum[2][3]",
+  "g_lane[0].u_lane.u_cordic.stage_vector[0][13]",
+  "g_lane[0].u_lane.u_cordic.stage_vector[1][2]",
+  "g_lane[0].u_lane.u_cordic.stage_vector[2][0]",
+  "g_lane[0].u_lane.u_cordic.stage_vector[3][0]",
+  "g_lane[0].u_lane.u_cordic.stage_vector[4][0]",
+  "g_lane[0].u_lane.u_cordic.stage_vector[5][0]",
+  "g_lane[0].u_lane.u_cordic.stage_vector[6][0]",
+  "g_lane[0].u_lane.u_cordic.stage_vector[7][0]",
+  "g_lane[1].u_lane.product_sum[0][0]",
+  "g_lane[1].u_lane.product_sum[0][1]",
+  "g_lane[1].u_lane.product_sum[0][2]",
+  "g_lane[1].u_lane.product_sum[0][3]",
+  "g_lane[1].u_lane.product_sum[1][0]",
+  "g_lane[1].u_lane.product_sum[1][1]",
+  "g_lane[1].u_lane.product_sum[1][2]",
+  "g_lane[1].u_lane.product_sum[1][3]",
+  "g_lane[1].u_lane.product_sum[2][0]",
+  "g_lane[1].u_lane.product_sum[2][1]",
+  "g_lane[1].u_lane.product_sum[2][2]",
+  "g_lane[1].u_lane.product_sum[2][3]",
+  "g_lane[1].u_lane.u_cordic.stage_vector[0][13]",
+  "g_lane[1].u_lane.u_cordic.stage_vector[1][2]",
+  "g_lane[1].u_lane.u_cordic.stage_vector[2][0]",
+  "g_lane[1].u_lane.u_cordic.stage_vector[3][0]",
+  "g_lane[1].u_lane.u_cordic.stage_vector[4][0]",
+  "g_lane[1].u_lane.u_cordic.stage_vector[5][0]",
+  "g_lane[1].u_lane.u_cordic.stage_vector[6][0]",
+  "g_lane[1].u_lane.u_cordic.stage_vector[7][0]",
+  "u_refine.axis[28]",
+  "u_refine.axis[64]",
+  "u_refine.product_sum[0]",
+  "u_refine.product_sum[1]",
+  "u_refine.product_sum[23]",
+  "u_refine.product_sum[24]",
+  "u_refine.product_sum[25]",
+  "u_refine.product_sum[2]"
+]
+reason = "these flops hold constant bits (the CORDIC angle's parity and fixed bits after each rotation, the low bits of the lanes' and the refinement's carry-save products, where the Booth rows put zeros) and have no reset, so synthesis replaces each by its constant; the bench runs check the values that they feed"
 
 # Cells and inputs the structure check would flag
 [[allow]]
