@@ -140,3 +140,13 @@ reason = "lockup latches on the launching clock where a scan chain passes betwee
 what = "unread_input"
 names = ["ahb_trans[0]", "hit_data[58]", "hit_data[59]", "hit_data[60]", "hit_data[61]"]
 reason = "AHB-Lite's ahb_trans[0] only tells BUSY from IDLE and SEQ from NONSEQ, which this single-beat slave treats alike; hit_data[61:58] are unused bits of a hit beat (doc/spec.rst, Framing and the hit buffer)"
+
+# Faults planted by hand
+[[fault]]
+patch = "tests/faults/request_toggle_kept.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/request_sync_two_stages.patch"
+build = "bash tests/faults/crossings_db.sh build/ophelia"
+fails = "crossings:synchroniser/u_ahb.request_toggle"

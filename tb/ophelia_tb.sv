@@ -331,6 +331,7 @@ module ophelia_tb;
   bit ready_low_since_end = 1'b0;
   longint intake_cycles = 0;
   longint intake_hits = 0;
+  real    intake_worst = 0.0;
   longint last_latency = -1;
   longint single_latency = -1;
   longint worst_latency = -1;
@@ -463,6 +464,9 @@ module ophelia_tb;
           if (event_hits > 0) begin
             intake_cycles += cycle - first_hit_cycle;
             intake_hits += longint'(event_hits);
+            if (real'(cycle - first_hit_cycle) / real'(event_hits) > intake_worst) begin
+              intake_worst = real'(cycle - first_hit_cycle) / real'(event_hits);
+            end
           end
           end_cycles.push_back(cycle);
           end_single.push_back(event_hits == 1 && event_inwin == 1 && case_register[REG_CONE[11:2]][27:16] == 12'd0);
@@ -1152,6 +1156,60 @@ module ophelia_tb;
     end
   endtask
 
+  // A core reset alone, after an odd or an even number of accesses since an AHB reset last cleared the
+  // bridge. The bridge is idle again within the minimum reset, so an access that meets the sweep must
+  // end with ERROR and wait no longer than one that the register file refuses after the sweep. One
+  // cycle more is allowed for the phase of the two clocks.
+  task automatic core_reset_alone(input int offset, input bit even);
+    int probe;
+    int reference;
+    logic [31:0] kernel;
+
+    // Configuration that the reset must clear
+    kernel = random_value(REG_KERNEL, reset_value(REG_KERNEL));
+    hold_until_idle();
+    reg_write(REG_KERNEL, kernel);
+
+    // Known bridge state, and HOLD as the last access before the reset
+    ahb_reset_pulse(MIN_RESET);
+    if (even) reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_CTRL, 32'h1);
+    repeat ($urandom_range(4, 1)) @(posedge ahb_clk);
+    #(real'($urandom_range(999)) / 1000.0 * clk_period);
+    core_reset_pulse(MIN_RESET);
+
+    // Access in the sweep, the given number of AHB cycles after rst_n rises
+    repeat (offset) @(bus_step);
+    ahb_queue(OP_OURS, 1'b0, REG_CTRL, 3'd2, 32'h0, 0, 1'b0, probe);
+    ahb_wait(probe);
+    if (op_state[probe] != ST_DONE || !op_error[probe]) begin
+      fail($sformatf("read %0d AHB cycles after rst_n rose did not end with ERROR", offset));
+    end
+    wait_sweep_end();
+
+    // Wait of an ordinary refused access
+    reg_access(1'b0, 12'h00C, 32'h0, 3'd2, reference);
+    if (op_state[reference] != ST_DONE || !op_error[reference]) fail("read of an unmapped word was not refused");
+    if (op_stalls[probe] > op_stalls[reference] + 1) begin
+      fail($sformatf("read %0d AHB cycles after rst_n rose waited %0d cycles, a refused read after the sweep %0d",
+                     offset, op_stalls[probe], op_stalls[reference]));
+    end
+
+    // HOLD and the configuration are back at reset, and no access from before the reset came back
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_KERNEL, reset_value(REG_KERNEL));
+
+    // Configuration write and read-back, and status
+    kernel = random_value(REG_KERNEL, reset_value(REG_KERNEL));
+    hold_until_idle();
+    reg_write(REG_KERNEL, kernel);
+    reg_expect(REG_KERNEL, kernel);
+    reg_expect(REG_STATUS, STATUS_IDLE);
+    reg_write(REG_KERNEL, reset_value(REG_KERNEL));
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_STATUS, 32'h0);
+  endtask
+
   // Runs
   task automatic run_case();
     real traffic_start;
@@ -1205,6 +1263,8 @@ module ophelia_tb;
       return;
     end
     $display("FIGURE cycles_per_hit %0.3f", real'(intake_cycles) / real'(intake_hits));
+    // The slowest event's intake, stalls included
+    $display("FIGURE max_cycles_per_hit %0.3f", intake_worst);
     // STALLS against the hit intake cycles, from each event's first hit to the edge that takes its end marker
     $display("FIGURE stall_percent %0.3f", 100.0 * real'(stalls) / real'(intake_cycles));
     $display("FIGURE end_to_result_cycles %0d", worst_latency);
@@ -1443,6 +1503,12 @@ module ophelia_tb;
     wait_stream_done();
 
     transfer_sweep(DOMAIN_CORE);
+
+    // Alone, from a cleared bridge
+    for (int offset = 0; offset < 10; offset++) begin
+      core_reset_alone(offset, 1'b0);
+      core_reset_alone(offset, 1'b1);
+    end
 
     // The whole case from a reset
     core_reset_pulse(MIN_RESET);
