@@ -48,7 +48,7 @@ PHYS_SPEF ?= $(firstword $(wildcard $(basename $(PHYS_DB))_slow.spef $(basename 
 PHYS_RUN = set -o pipefail; mkdir -p build/phys; PHYS_SYNTH=$(PHYS_SYNTH) PHYS_DB=$(PHYS_DB) PHYS_SPEF=$(PHYS_SPEF) PHYS_REPORTS=build/phys \
     $(OPENROAD) -no_init -no_splash -exit scripts/phys/$(1).tcl 2>&1 | tee build/phys/$(1).rpt
 
-.PHONY: utilization cell-count clock-skew
+.PHONY: utilization cell-count clock-skew channel-census
 
 utilization:
 	$(call PHYS_RUN,utilization)
@@ -58,6 +58,11 @@ cell-count:
 
 clock-skew:
 	$(call PHYS_RUN,clock_skew)
+
+# The census reads the placed design unless PHYS_DB is given.
+channel-census: PHYS_DB = $(FLOW_BUILD)/3_place.odb
+channel-census:
+	$(call PHYS_RUN,channel_census)
 
 # Gate-level scan shift and four-state reset simulations
 GATE_NETLIST ?= $(FLOW_BUILD)/6_final.v
