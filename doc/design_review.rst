@@ -7,7 +7,8 @@ the requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan later added
 three cases (24 to 26). Changes of the architecture that runs called for later
 are kept here with their failing cases in the same way: after the first
-synthesis (27) and after the first placement and routing (28, 29). This table
+synthesis (27), after the first placement and routing (28, 29) and in
+closing the base revision (30 onwards). This table
 keeps each finding with its failing case, its severity, what was done about
 it, and the bench run or flow run that covers it. Bench runs are named by
 their ``+test`` argument.
@@ -69,7 +70,10 @@ their ``+test`` argument.
      - Either reset returns both halves to idle, no access is accepted until
        both are out of reset, and an interrupted access ends with ERROR.
      - bench ``reset_core``, ``reset_ahb`` (a reset in each cycle of a
-       transfer)
+       transfer, and a core reset alone after an odd and an even number of
+       accesses, with an access in each of the first ten AHB cycles after
+       release that must wait no longer than an ordinary refused access);
+       sign-off fault ``request_toggle_kept``
    * - 7
      - ``ahb_resetn`` clears the held address and data while the core samples
        them, so the core writes a mix of old and zero bits.
@@ -187,7 +191,8 @@ their ``+test`` argument.
        synchronous clears between accesses. The handshake toggles pass one
        more flop than the carried reset, so the clear arrives first.
      - bench ``reset_core``, ``reset_ahb`` (each reset in each cycle of a
-       transfer)
+       transfer); crossings (three stages on the request and answer
+       toggles), sign-off fault ``request_sync_two_stages``
    * - 25
      - In the first cycle after ``ahb_resetn`` rises, the default slave's
        ``ahb_ready`` completes the address phase while the slave is still in
@@ -235,3 +240,49 @@ their ``+test`` argument.
        2,442.6 x 1,863.2 um. The starting utilization falls to 29.7% and the
        outline to 1.31:1, both listed as open against the plan's targets.
      - ``runs/floorplan.rst``, routing stage
+   * - 30
+     - The comparison of the routed netlist with the RTL found 428 of 8,166
+       registers whose next states differed, while the netlist equalled the
+       synthesized one. Synthesis had merged the words of unpacked register
+       arrays into wider memory words before mapping them, so a flop came
+       out as ``stage_vector[1][62]`` where the RTL has
+       ``stage_vector[2][12]``, and the comparison paired the wrong flops.
+     - moderate
+     - Synthesis maps register arrays to flops right after reading. The 48
+       flops of constant bits that synthesis then removes are listed as
+       recoded in the sign-off configuration.
+     - sign-off ``rtl`` (8,252 of 8,501 registers proved, the rest by 64
+       random runs of 20,000 cycles)
+   * - 31
+     - The core copied the bridge's held address, size and direction on
+       every ``clk`` edge, so the crossing was judged on its written reason
+       alone.
+     - minor
+     - The copies load only in the cycle the request toggle leaves its
+       synchronizer, which qualifies the crossing by structure. No cycle is
+       added to an access.
+     - sign-off ``crossings`` (16 qualified crossings); bench ``regs``,
+       ``reset_core``, ``reset_ahb``, ``reset_both``
+   * - 32
+     - The census of nets across the central channel (run record *Channel
+       census*) showed the refinement spread over the west half, pulled
+       between the hit buffers in the west column and the result pins on the
+       east edge, and 66 result wires and 117 peak wires running 750 to
+       1,900 um. Of the wide buses between distant units, only the peak
+       merge's 117 wires to the refinement could be time-shared within the
+       2,048 cycles. At most 193 nets between units crossed any cut, against
+       about 1,200 horizontal tracks, while up to 544 nets inside the
+       refinement did.
+     - moderate
+     - No bus is narrowed. The hit buffers move to the east column beside
+       the refinement and the result pins, so the units lie in the order of
+       the data flow, and the refinement no longer spans the channel.
+     - run record *Floorplan attempts at the specified outline*
+   * - 33
+     - The workload's slowest event takes 32.357 cycles a hit, stalls
+       included, against the 32 of two lanes. Two samples of one cycle that
+       land in the same bin stall the hit.
+     - moderate
+     - Open in the base revision, which keeps the stall. ECO 1 merges such
+       samples.
+     - bench ``workload`` (``FIGURE max_cycles_per_hit``)

@@ -396,12 +396,13 @@ them. In the ``shift`` mode both clock pins are driven from one tester clock
 at 25 MHz and are timed as one group.
 
 The bridge holds each access in ``ahb_clk`` flops and passes a request toggle
-to the core. The core half copies the held address, size and direction into
-``clk`` flops on every edge, and starts the request one cycle after the toggle
-has passed its synchronizer, so the register file decodes from core flops.
-Only the held words and the copies cross between the clocks, under the
-crossing bound of 10 ns, and they are stable for at least two core cycles
-before they are used.
+to the core through three flops. In the cycle the toggle leaves the
+synchronizer, the core half loads the held address, size and direction into
+``clk`` flops, and the request starts from those copies one cycle later, so
+the register file decodes from core flops. The held words do not change
+between the take of an access and its answer, so they are stable for the
+whole of the synchronizer's delay when the copies load. Only the held words
+cross between the clocks, under the crossing bound of 10 ns.
 
 ``rst_n`` resets the core and ``ahb_resetn`` the AHB half. Each domain has a
 reset synchronizer that asserts asynchronously and releases on the second
@@ -560,3 +561,31 @@ the plan's width of 2,380.5 um this is a core 1,648.8 um high and a die of
 That outline does not route (see Floorplan), so the block is built on the
 die of 2,442.6 x 1,863.2 um (4,551,052 um2, 1.31:1), which the
 utilization and outline targets record as misses.
+
+
+Netlist freeze
+==============
+
+The netlist is frozen at commit ``fa54295``. Two changes came before it.
+Synthesis now maps arrays of registers to flops before its memory passes, so
+that every flop keeps the name of its RTL element, and the bridge loads its
+copies of the held access only when the request toggle arrives (see Clocks
+and resets). After the freeze only the layout scripts change, unless a
+failing check names a cause in the RTL.
+
+The census of nets across the central channel (run record *Channel census*)
+was read before the freeze for buses that could be narrowed. Every wide bus
+between distant units carries data at the hit rate or per bank update,
+except the peak merge's 117 wires to the refinement, and inter-unit nets
+were at most 193 of the nets across any cut. The crowding came from the
+refinement's own nets, spread across half the channel, so the floorplan
+orders the units instead and no bus is narrowed.
+
+The synthesized netlist of the freeze has 52,477 logic cells at two lanes
+(3,472 buffers and inverters, 33 tie cells) and the ten macros. This count
+replaces the requirements' estimate of about 38,000 cells as the planned
+size. The estimate is not reached at two lanes, the smallest count that the
+requirements accept (run record *Trial synthesis and the lane count*).
+``make cell-count`` judges the synthesized netlist and the final database
+against 52,477 with 10% for the clock tree and repair, and reports the
+repair buffers of each run.

@@ -35,9 +35,13 @@ set columns {}
 foreach inst $macros {
     set name [string map {\\ ""} [$inst getName]]
     set box [$inst getBBox]
-    set north [expr {[$box yMax] == [$core yMax]}]
-    set south [expr {[$box yMin] == [$core yMin]}]
-    expect {$north || $south} "$name is flush with neither the north nor the south core edge"
+    # The macros stand within one row of the core's edges, where the tile
+    # grid puts them.
+    set north [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < [ord::microns_to_dbu 2.72]}]
+    set south [expr {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < [ord::microns_to_dbu 2.72]}]
+    expect {$north || $south} "$name is within a row of neither the north nor the south core edge"
+    set tiles [expr {[um [$box yMin]] / 6.9}]
+    expect {abs($tiles - round($tiles)) < 1e-4} "$name stands at [um [$box yMin]] um, off the 6.9 um routing-tile grid"
     set want [expr {$north ? "R90" : "MYR90"}]
     expect {[$inst getOrient] eq $want} "$name is [$inst getOrient], expected $want in its row"
     expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is not fixed"

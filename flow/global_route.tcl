@@ -12,15 +12,13 @@ file mkdir $report_dir
 
 # Global routing
 source [file join [file dirname [info script]] ophelia routing.tcl]
-set tile_origin [[odb::dbStringProperty_find [ord::get_db_block] routing_tile_origin] getValue]
 # Resistance-aware layer assignment keeps the long channel nets off met1,
 # whose minimum-width wire has about six times the resistance of met3.
-# The route is allowed to end with congestion: about 2,900 overflow stays
-# after 100 iterations, at the central channel's south edge and across the
-# south macros beside it (runs/route.rst), and 40 iterations end close to
-# that. Detailed routing then decides, and its violations are the figure.
-global_route -grid_origin [lmap value $tile_origin {ord::microns_to_dbu $value}] \
-    -congestion_iterations 40 -resistance_aware -allow_congestion \
+# The route is still allowed to end with congestion: the early global
+# route of the tile-aligned floorplan leaves about 4,000 overflow, nine
+# tenths of it on wires across the north macros (run record *Floorplan
+# attempts at the specified outline*, Routed outline).
+global_route -congestion_iterations 40 -resistance_aware -allow_congestion \
     -congestion_report_file [file join $report_dir route_congestion.rpt] -verbose
 
 estimate_parasitics -global_routing

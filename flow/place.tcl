@@ -22,7 +22,9 @@ stitch_scan_chains $scan_masters $scan_chains scan_in scan_out $lockup_latch {sk
     $synchronizer_first_stage
 buffer_tree scan_en 24 {sky130_fd_sc_hd__buf_4 A X}
 
-global_placement -timing_driven -density $place_density
+# The routability-driven pass inflates cells where the placer's own global
+# route finds congestion, at the central channel's mouths and edges.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # The density limits serve global placement only. The legalizer would take
 # them for full blockages.

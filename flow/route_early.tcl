@@ -9,9 +9,7 @@ file mkdir $report_dir
 # Track reserves, as the routing stage sets them
 source [file join [file dirname [info script]] ophelia routing.tcl]
 
-set tile_origin [[odb::dbStringProperty_find [ord::get_db_block] routing_tile_origin] getValue]
-global_route -grid_origin [lmap value $tile_origin {ord::microns_to_dbu $value}] \
-    -congestion_report_file [file join $report_dir congestion_markers.rpt] \
+global_route -congestion_report_file [file join $report_dir congestion_markers.rpt] \
     -resistance_aware -allow_congestion -verbose
 
 estimate_parasitics -global_routing

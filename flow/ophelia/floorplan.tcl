@@ -7,13 +7,28 @@
 # loses half its tracks and overflows at the channel mouths.
 set macro_width 416.54
 set macro_height 683.1
-set edge_channel 40.13
+
+# Variants
+# The floorplan attempts of the run records differ in these settings. The
+# default is the floorplan that the flow builds.
+set variant [expr {[info exists env(FLOORPLAN_VARIANT)] ? $env(FLOORPLAN_VARIANT) : "routable"}]
+set variants {
+    routable {edge_channel 40.13 register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none    fences {}}
+    routed  {edge_channel 40.13 register_channel 100.96 rows utilization hitbuf_column 0 halo {1.38 1.36} mouth_guard 0  bank_regions none  fences {}}
+    flow    {edge_channel 33.23 register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions none    fences {}}
+    fenced  {edge_channel 33.23 register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions sized   fences {refine input}}
+}
+if {![dict exists $variants $variant]} {
+    error "unknown floorplan variant $variant"
+}
+dict with variants $variant {}
+puts "floorplan: variant $variant"
+
 # The bank channels are three tiles wider than the plan's 38.86 um. Each
 # carries the write pins of the column to its west, the read pins of the
 # column to its east and the far-end address wires, and at 38.86 um the
 # global route spilled across the macros beside them.
 set bank_channel 59.56
-set register_channel 100.96
 set channel_widths [list $edge_channel $bank_channel $bank_channel $register_channel $bank_channel $edge_channel]
 
 set column_x {}
@@ -42,36 +57,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The central channel takes the rows that the cells need at the starting
 # row utilization, and at least the 594 rows of a 249.5 um channel. The
 # strips above and below the rows carry port 1's address to the macros'
-# far ends and hold no cells. Rows start on the die's 2.72 um row grid.
+# far ends and hold no cells.
 #
-# Port 0's short side faces the central channel, and its pins lie within
-# 1.06 um of the macro edge. A routing tile that the edge cuts near its
-# middle has almost no tracks, and a pin inside it overflows however wide
-# the channel is. The router's 6.9 um tiles therefore start 1.08 um below
-# the south macros' north edge, and the row count is the first whose north
-# macros' south edge lies 0.54 to 1.62 um below a tile edge. The macros are
-# exactly 99 tiles tall, so their far edges are cut near the tile edge the
-# other way, where the strips leave the pins' wires room.
+# Every macro stands on a multiple of the router's 6.9 um tiles, which
+# count from the die's origin, and is exactly 99 tiles tall, so both its
+# edges lie on tile lines. The router takes a tile row that a macro's top
+# edge cuts as blocked towards the row above, so with the south macros'
+# top edge 1.06 um into a tile row, that row of cells and macro pins could
+# reach the channel only across the macros, and 2,066 of the routed run's
+# 2,714 overflow lay there (run record *Global-route overflow at the macro
+# edges*). Rows keep to the die's 2.72 um grid, so the
+# core starts on the row line 1.66 um below the first tile line of the
+# south macros and ends on the first row line above the north macros'
+# top edge. Both gaps are narrower than a row and hold no cells.
 set row_utilization 0.33
-set strip 21.76
+set tile 6.9
+set strip 19.04
 set macro_area [expr {10 * $macro_width * $macro_height}]
 set needed_height [expr {($cell_area / $row_utilization + $macro_area) / $die_width}]
-set row_count [expr {max(594, int(ceil($needed_height / 2.72)))}]
-set tile 6.9
-set tile_origin_y [expr {fmod($strip + $macro_height - 1.08, $tile)}]
-proc north_edge_gap {rows} {
-    global strip macro_height tile tile_origin_y
-    set north_bottom [expr {$strip + $rows * 2.72 - $macro_height}]
-    return [expr {fmod(fmod($tile_origin_y - $north_bottom, $tile) + $tile, $tile)}]
-}
-while {[north_edge_gap $row_count] < 0.54 || [north_edge_gap $row_count] > 1.62} {
-    incr row_count
-}
 set core_bottom $strip
-set core_top [expr {$core_bottom + $row_count * 2.72}]
-set die_height [expr {$core_top + $strip}]
-set south_macro_y $core_bottom
-set north_macro_y [expr {$core_top - $macro_height}]
+set south_macro_y [expr {ceil($core_bottom / $tile) * $tile}]
+if {$rows eq "utilization"} {
+    set core_height [expr {max(594 * 2.72, ceil($needed_height / 2.72) * 2.72)}]
+    set north_macro_y [expr {ceil(($core_bottom + $core_height - $macro_height) / $tile - 1e-6) * $tile}]
+} else {
+    # The specification's outline: the tallest die within die_area_um2 of
+    # the locked limits
+    set die_area_limit 4030000.0
+    set north_macro_y [expr {floor(($die_area_limit / $die_width - 2 * $strip - $macro_height) / $tile) * $tile}]
+}
+set row_count [expr {int(ceil(($north_macro_y + $macro_height - $core_bottom) / 2.72 - 1e-6))}]
+set core_top [expr {round(($core_bottom + $row_count * 2.72) * 1000) / 1000.0}]
+set die_height [expr {round(($core_top + 20.4) * 1000) / 1000.0}]
 puts [format "floorplan: cell area %.0f um2, %d rows, central channel %.1f um, die %.1f x %.1f um" \
     $cell_area $row_count [expr {$north_macro_y - $south_macro_y - $macro_height}] $die_width $die_height]
 
@@ -83,12 +100,15 @@ initialize_floorplan -site $site \
 # Every macro is turned so that port 0's short side faces the central
 # channel: R90 in the north row, R90 mirrored about the x axis (MYR90 in
 # OpenDB) in the south row. dout1 then faces west and din0 east.
+# The hit buffers take one column and the banks the other four in order.
+set bank_columns [lsearch -all -inline -not -exact {0 1 2 3 4} $hitbuf_column]
 proc macro_slot {name} {
+    global hitbuf_column bank_columns
     if {[regexp {g_hitbuf\\?\[(\d+)\\?\]} $name -> index]} {
-        return [list 0 [expr {$index == 0 ? "north" : "south"}]]
+        return [list $hitbuf_column [expr {$index == 0 ? "north" : "south"}]]
     }
     if {[regexp {g_bank\\?\[(\d+)\\?\]} $name -> index]} {
-        return [list [expr {1 + $index % 4}] [expr {$index < 4 ? "north" : "south"}]]
+        return [list [lindex $bank_columns [expr {$index % 4}]] [expr {$index < 4 ? "north" : "south"}]]
     }
     error "macro $name belongs to no column"
 }
@@ -116,12 +136,7 @@ foreach inst $macro_instances {
 make_tracks
 
 # Rows beside the macros
-cut_rows -halo_width_x 1.38 -halo_width_y 1.36
-
-# Global-routing tiles
-# The origin chosen with the rows above is kept on the block, and the
-# routing stages read it back.
-odb::dbStringProperty_create [ord::get_db_block] routing_tile_origin [list 0 $tile_origin_y]
+cut_rows -halo_width_x [lindex $halo 0] -halo_width_y [lindex $halo 1]
 
 # Regions
 set central_bottom [expr {$south_macro_y + $macro_height}]
@@ -159,7 +174,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # Where the ECOs add logic (the crossbar at the centre of the banks, every
 # bank channel, the register file and the input unit's charge register),
 # the placer fills bins only to the lower ECO density.
-set banks_middle [expr {([lindex $column_x 1] + [lindex $column_x 4] + $macro_width) / 2}]
+set banks_middle [expr {([lindex $column_x [lindex $bank_columns 0]] + [lindex $column_x [lindex $bank_columns end]] + $macro_width) / 2}]
 
 proc density_region {box density} {
     create_blockage -region $box -max_density [expr {round($density * 100)}]
@@ -175,3 +190,107 @@ foreach index {1 2 4 5} {
 }
 lassign [channel_span 3] left right
 density_region [list $left $core_bottom $right $central_bottom] $eco_density
+
+# Bank regions
+# Each bank's logic stays in the channel beside its macro's write pins, so
+# the read-modify-write loop closes at the macro and the vertical channels
+# carry logic.
+set block [ord::get_db_block]
+
+proc um_box {x1 y1 x2 y2} {
+    return [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+}
+
+proc unit_region {name prefixes boxes} {
+    global block
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[um_box {*}$box]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [string map {\\ ""} [$inst getName]]
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts [format "floorplan: region %s holds %d cells" [$region getName] $count]
+}
+
+proc unit_area {prefix} {
+    global block scan_twins
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [string map {\\ ""} [$inst getName]]] != 0} continue
+        set master [$inst getMaster]
+        if {[dict exists $scan_twins [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+        }
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+set central_height [expr {$central_top - $central_bottom}]
+foreach inst $macro_instances {
+    if {$bank_regions eq "none"} break
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} continue
+    lassign [macro_slot [$inst getName]] column row
+    lassign [channel_span [expr {$column + 1}]] left right
+    set left [expr {$left + [lindex $halo 0]}]
+    set right [expr {$right - [lindex $halo 0]}]
+    # A sized region takes the part of the channel next to the mouth that
+    # holds the bank at the placement density, and leaves the rest of the
+    # channel to other units.
+    set length $macro_height
+    if {$bank_regions eq "sized"} {
+        set area [unit_area "g_bank\[$index\].u_bank/"]
+        set length [expr {min($macro_height, 1.2 * $area / $place_density / ($right - $left))}]
+    }
+    if {$row eq "north"} {
+        set box [list $left $central_top $right [expr {$central_top + $length}]]
+    } else {
+        set box [list $left [expr {$central_bottom - $length}] $right $central_bottom]
+    }
+    unit_region bank$index [list "g_bank\[$index\].u_bank/"] [list $box]
+}
+
+# Unit regions of the fenced variant
+# The refinement sits at the east end beside the result pins and the input
+# unit at the west end beside the hit pins. At the specification's outline
+# the channels hold the cells at about 50% on average, so fences at the
+# placement density leave the rest of the design too little room (GPL-0301),
+# and these are filled to 80%.
+set fence_density 0.8
+foreach unit $fences {
+    set area [expr {[unit_area "u_$unit/"] / $fence_density}]
+    set width [expr {$area / $central_height}]
+    if {$unit eq "refine"} {
+        set box [list [expr {$die_width - $width}] $central_bottom $die_width $central_top]
+    } else {
+        set box [list 0 $central_bottom $width $central_top]
+    }
+    unit_region $unit [list "u_$unit/"] [list $box]
+}
+
+# Channel mouths
+# The mouths of the vertical channels carry every wire between a bank and
+# the central channel. Soft blockages keep global placement out of them.
+if {$mouth_guard > 0} {
+    foreach index {1 2 3 4} {
+        lassign [channel_span $index] left right
+        foreach box [list \
+            [list $left $central_bottom $right [expr {$central_bottom + $mouth_guard}]] \
+            [list $left [expr {$central_top - $mouth_guard}] $right $central_top]] {
+            set blockage [odb::dbBlockage_create $block {*}[um_box {*}$box]]
+            $blockage setSoft
+        }
+    }
+}

@@ -7,7 +7,8 @@ set build_dir [file join $project_root build $design]
 set flow_build [file join $project_root build flow]
 set sdc_func [file join $project_root constraints func.sdc]
 set sdc_shift [file join $project_root constraints shift.sdc]
-set threads 8
+# Runs repeat exactly only at one thread count.
+set threads [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 8}]
 
 # Kit
 set kit_ref $env(PDK_ROOT)/sky130A/libs.ref
@@ -82,7 +83,7 @@ set lockup_latch sky130_fd_sc_hd__dlxtn_1
 # the wires grew by 7% and the early global route overflowed twice as
 # much as at 0.6. Where the ECOs add logic, cells fill at most 85% of the
 # target, which keeps 15% of that area free.
-set place_density 0.60
+set place_density [expr {[info exists env(PLACE_DENSITY)] ? $env(PLACE_DENSITY) : 0.60}]
 set eco_density [expr {0.85 * $place_density}]
 
 # Timing repair

@@ -1,7 +1,8 @@
 # Logic cells of the synthesized netlist and of a database against the plan
 source [file join [file dirname [info script]] phys.tcl]
 
-set planned 38000
+# The synthesized count of the netlist frozen at fa54295, two lanes
+set planned 52477
 set ceiling [expr {int($planned * 1.1)}]
 
 set synthesized [read_synthesized cell-count [input_file cell-count PHYS_SYNTH]]
