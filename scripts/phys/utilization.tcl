@@ -57,6 +57,32 @@ for {set index 0} {$index < $channel_count} {incr index} {
     lappend widths [expr {$x1 - $x0}]
     dict set regions "channel $index" [list [list $x0 [$core yMin] $x1 $south_top] [list $x0 $north_bottom $x1 [$core yMax]]]
 }
+
+# The macros stand on the routing-tile grid, up to a row inside the core's
+# edges, so the slivers between them and the core edges are a region too.
+set south_bottom [$core yMax]
+set north_top [$core yMin]
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {($y0 + $y1) / 2 < $core_middle} {
+        set south_bottom [expr {min($south_bottom, $y0)}]
+    } else {
+        set north_top [expr {max($north_top, $y1)}]
+    }
+}
+set slivers {}
+foreach column $columns {
+    lassign $column x0 x1
+    if {$south_bottom > [$core yMin]} {
+        lappend slivers [list $x0 [$core yMin] $x1 $south_bottom]
+    }
+    if {$north_top < [$core yMax]} {
+        lappend slivers [list $x0 $north_top $x1 [$core yMax]]
+    }
+}
+if {[llength $slivers]} {
+    dict set regions "core edges" $slivers
+}
 set interior [lrange $widths 1 end-1]
 set register_index [expr {[llength $interior] ? 1 + [lsearch -exact $interior [tcl::mathfunc::max {*}$interior]] : -1}]
 
@@ -176,6 +202,10 @@ dict for {name boxes} $regions {
     if {$name eq "central"} {
         set label "central channel"
         set width [expr {($north_bottom - $south_top) / double($dbu)}]
+        set halves {- -}
+    } elseif {$name eq "core edges"} {
+        set label "under and over the macros"
+        set width [expr {max($south_bottom - [$core yMin], [$core yMax] - $north_top) / double($dbu)}]
         set halves {- -}
     } else {
         set index [lindex $name 1]
