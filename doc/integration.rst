@@ -15,7 +15,9 @@ stream's on the east edge, so the vertex fitter can abut. The AHB pins are on
 the north edge over the register channel. Clocks, resets, ``test_mode``,
 ``scan_en`` and the scan chains are on the south edge, near the centre.
 
-The block's outline is 2,442.6 x 1,863.2 um. The Liberty views are written
+The block's outline is 2,442.6 x 1,864.6 um in the floorplan of this
+revision (the last routed layout was 2,442.6 x 1,863.2 um). The Liberty
+views are written
 without a driving cell on the ports, so the chip's own drivers time the
 block's inputs.
 

@@ -471,13 +471,13 @@ read side of the column to its east.
      - Size
      - Holds
    * - die
-     - 2,442.6 x 1,863.2 um (1.31:1)
+     - 2,442.6 x 1,864.6 um (1.31:1)
      -
    * - core
-     - 2,442.6 x 1,819.7 um, 669 rows
+     - 2,442.6 x 1,825.1 um, 671 rows
      -
    * - central channel
-     - 453.5 um high
+     - 455.4 um high
      - input unit at the west end, lanes, crossbar at the centre of the
        banks, peak merge, refinement, result registers at the east end
    * - vertical channels
@@ -487,7 +487,7 @@ read side of the column to its east.
      - 101.0 um, between columns 3 and 4
      - AHB slave, synchronizers and register file, under the AHB pins
    * - north and south strips
-     - 21.8 um, outside the core, no rows
+     - 19.0 and 20.4 um, outside the core, no rows
      - routing to port 1's short side
 
 The widths come from the macros. Five columns of 416.54 um and six channels
@@ -496,8 +496,13 @@ of 101 um) give the die's width, 2,442.6 um. The height is the two macro
 rows, the central channel and the strips. The floorplan script sizes the
 central channel from the synthesized cell area (with every flop counted at
 its scan twin's size, 526,302 um2 at two lanes) for 33% row utilization,
-and keeps every macro edge within about 1 um of a 6.9 um global-routing tile
-edge, because a tile that a macro edge cuts loses half its tracks.
+and puts every macro on a line of the 6.9 um global-routing tiles, which
+count from the die's origin. The macros are 99 tiles tall, so both their
+edges lie on tile lines. A tile row that a macro's top edge cuts is blocked
+towards the row above in the router, which cut the cells and pins beside
+the south macros off from the channel (run record *Global-route overflow at
+the macro edges*). The core therefore starts on the row line 1.66 um below
+the south macros and ends less than a row above the north macros.
 
 The plan sized the channel for 50% row utilization (a 276.7 um channel and
 bank channels of 38.9 um, a die of 2,380.5 x 1,686.4 um), which is 44% by
@@ -558,9 +563,10 @@ At the plan's 44% starting utilization that area needs 1,079,532 um2 of free
 core, and with the ten macros (2,845,385 um2) a core of 3,924,917 um2. On
 the plan's width of 2,380.5 um this is a core 1,648.8 um high and a die of
 2,380.5 x 1,692.3 um, ``die_area_um2`` = 4,028,516, an outline of 1.41:1.
-That outline does not route (see Floorplan), so the block is built on the
-die of 2,442.6 x 1,863.2 um (4,551,052 um2, 1.31:1), which the
-utilization and outline targets record as misses.
+That outline does not route (see Floorplan), so the block was built on the
+die of 2,442.6 x 1,863.2 um (4,551,052 um2, 1.31:1), which is 2,442.6 x
+1,864.6 um (4,554,512 um2) since the macros moved onto the routing-tile
+grid. The utilization and outline targets record it as a miss.
 
 
 Netlist freeze

@@ -136,6 +136,60 @@ extracted ones, except the last row, which is sign-off's.
      - 8,024 router, 1,786 KLayout
      - 659,885 um2 of cells, die 4,551,052 um2
      - ``route.rst``
+   * - early global route, specified outline, attempt 1 (hit buffers east)
+     - global route
+     - -3.33
+     - -184.4
+     -
+     - 152,630
+     -
+     - die 4,019,600 um2
+     - ``floorplan_attempts.rst``
+   * - early global route, specified outline, attempt 2 (density 0.5)
+     - global route
+     - -16.30
+     - -242.6
+     -
+     - 128,807
+     -
+     - die 4,019,600 um2
+     - ``floorplan_attempts.rst``
+   * - specified outline, attempt 3 (fences)
+     - global placement (diverged)
+     -
+     -
+     -
+     -
+     -
+     - die 4,019,600 um2
+     - ``floorplan_attempts.rst``
+   * - placement, tile-aligned routed outline (commit ``f83ec89``)
+     - placement
+     - 0.12
+     - 0.00
+     - 0.08
+     -
+     -
+     - 52,477 cells synthesized, die 4,554,512 um2
+     - ``floorplan_attempts.rst``
+   * - early global route on its clock tree, reserves 0.20, 0.15, 0.05, 0.05
+     - global route
+     - -6.60
+     -
+     -
+     - 3,971
+     -
+     - die 4,554,512 um2
+     - ``floorplan_attempts.rst``
+   * - the same, reserves 0.25, 0.20, 0.10, 0.05
+     - global route
+     - -5.49
+     -
+     -
+     - 5,396
+     -
+     - die 4,554,512 um2
+     - ``floorplan_attempts.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

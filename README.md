@@ -18,11 +18,14 @@ is flat timing of the whole layout.
 
 ## Targets and results
 
-Figures come from commit `8a605da`: `make signoff` on it built the layout
-and ran the full sign-off, recorded in `runs/signoff.csv` (`SIGNOFF FAIL`
-there, because its pending list still named checks that now pass; the list
-has since been brought up to date), and the
-project's own checks. Timing and power through the SRAMs rest on their
+Layout figures come from commit `8a605da`: `make signoff` on it built the
+layout and ran the full sign-off, recorded in `runs/signoff.csv`, and the
+project's own checks. Since then the netlist changed (commit `fa54295`,
+netlist freeze) and the floorplan moved onto the routing-tile grid, and the
+flow of this revision has been run through the clock tree and an early
+global route only (commit `f83ec89`), so the routing, timing and layout
+rows below still describe the 8a605da layout. Rows marked *now* come from
+this revision's runs. Timing and power through the SRAMs rest on their
 typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Where |
@@ -30,19 +33,19 @@ typical-only Liberty and are estimates.
 | Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -5.75 ns (232 endpoints, bank 7's read-modify-write path); +0.42 ns after the clock tree on placement parasitics | `signoff`, slack |
 | Hold at every corner | no negative slack | -1.58 ns at ss, -0.67 ns at ff (hit-buffer address into the SRAM, estimate) | `signoff`, slack |
 | End marker to result, 512 hits | at most 2,048 cycles | 1,755 cycles | bench `workload` |
-| Hit throughput | 64 / `LANES` cycles a hit | 30.5 cycles a hit at two lanes, 1.5% stall cycles | bench `workload` |
-| Cell count | about 38,000 | 52,447 synthesized, 65,692 in the final database (13,483 repair buffers) | `make cell-count` |
-| Starting utilization | 44% | 29.7% (synthesized cells over core less macros) | `make utilization`, `runs/floorplan.rst` |
-| Outline | about 1.4:1, long west to east | 2,442.6 x 1,863.2 um, 1.31:1 | `doc/spec.rst`, Floorplan |
+| Hit throughput | 64 / `LANES` cycles a hit, stalls included | *now* 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles | bench `workload` |
+| Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | *now* 52,477 synthesized; 65,692 in the 8a605da database (13,483 repair buffers) against at most 57,724 | `make cell-count` |
+| Starting utilization | 44% | *now* 29.5% (synthesized cells over core less macros); three attempts at 44% overflowed or failed | `make utilization`, `runs/floorplan_attempts.rst` |
+| Outline | at most 4,030,000 um2, about 1.4:1 | *now* 2,442.6 x 1,864.6 um, 4,554,512 um2, 1.31:1 | `make utilization`, `runs/floorplan_attempts.rst` |
 | Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check in CI |
 | Signals on met1 to met4, power on met5 | | as specified | `signoff`, routing |
-| Global routing | no overflow | 2,631 at 48% of the tracks | `runs/route.rst` |
+| Global routing | no overflow | *now* 3,971 at early global routing, 48% of the tracks, 3,549 of it across macros (2,631 in 8a605da) | `runs/floorplan_attempts.rst` |
 | Routing, DRC, LVS | clean | 8,024 router violations, 1,786 DRC markers, 213 shorts | `signoff` |
 | Antennas | clean | 1,052 nets over the rule | `signoff`, antenna |
 | Static IR drop | 3% per rail at 2 mW a macro | within the limit | `signoff`, ir |
 | Power | | 84.0 mW (estimate) | `signoff`, power |
 | Bench on RTL and on the final netlist | every run passes | 12 of 12 on both | `signoff`, bench and gatesim |
-| Equivalence of the final netlist | | passes against the synthesized netlist; 428 registers differ from the RTL | `signoff`, equiv and rtl |
+| Equivalence of the final netlist | | passes against the synthesized netlist; *now* the netlist matches the RTL (8,252 of 8,501 registers proved, the rest by random runs, on a floorplan database of fa54295) | `signoff`, equiv and rtl |
 | Coverage | 90% of lines and branches | 100% of 1,426 lines and of 794 branches, one exclusion | `signoff`, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff`, mutants |
 | Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` |
@@ -72,58 +75,61 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): sign-off of the sources, bench, mutants and coverage, and beside it the flow through placement, the early sign-off and the floorplan check |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run recorded in `runs/signoff.csv`, then the project's own checks below (about three hours) |
-| `make synth floorplan place cts route finish gds` | the flow's stages into `build/ophelia/` |
+| `make synth floorplan place cts route finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
 | `make scan-sim`, `make xcheck` | shift through every scan chain, and the four-state reset simulation, on the routed netlist |
-| `make utilization`, `make cell-count`, `make clock-skew` | the plan's utilization by region and the outline, cells against the planned 38,000, and skew and insertion delay of each clock |
+| `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
 | `make handoff` | netlists, abstract LEF, Liberty for each corner, SPEF, SDCs and GDS in `build/handoff/` |
 | `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
 
 `build/` is a scratch folder and may be a link to a cache.
 
-## RTL freeze
+## RTL and netlist freeze
 
-The RTL is frozen at commit `79ffef2`. A later change to `rtl/` needs a
-reason from a report, a review finding or a failing test, written in its
-commit message. At the plan's 44% starting utilization the measured cell
-area (474,994 um2 before scan) gives a die of 2,380.5 x 1,692.3 um
-(`die_area_um2` 4,028,516, 1.41:1). That outline does not route, and the
-block is built on 2,442.6 x 1,863.2 um (`doc/spec.rst`, Floorplan and RTL
-freeze).
+The RTL was frozen at commit `79ffef2`. The netlist is frozen at commit
+`fa54295`, after two changes: synthesis maps register arrays to flops
+before its memory passes, so that flops keep their RTL names, and the
+bridge loads its copies of the held access on the synchronized request.
+After the netlist freeze only layout scripts change, unless a failing
+check names a cause in the RTL. The frozen netlist has 52,477 logic cells
+at two lanes, which is the planned size that `make cell-count` judges
+against. At 44% starting utilization it gives the specified outline of
+2,380.5 x 1,692.3 um (`die_area_um2` 4,028,516). That outline does not
+route, and the block is built on 2,442.6 x 1,864.6 um (`doc/spec.rst`,
+Floorplan and Netlist freeze).
 
 ## Status
 
-The design is not signed off. This revision is the first pass to GDS: the
-floorplan, clock tree, global and detailed routing, finish, GDS and
-hand-off stages, and one full sign-off run on the result, with every miss
-in `signoff/pending`. Also closed: coverage at 100% in CI, the bridge's
-register decode moved into the core domain, RTL freeze, and the project's
-own checks (scan shift, four-state reset, utilization, cell count, clock
-skew), each seen to fail on a bad input. The sign-off timing is flat timing
-of the whole layout, since the block has one level.
+The design is not signed off. The last full sign-off run is that of commit
+`8a605da`, the first pass to GDS. This revision closes the netlist
+(netlist freeze), tries the specified outline three times, and moves the
+routed outline onto the routing-tile grid, which removes the south-edge
+overflow of that run. It has not been routed in detail. The project's own
+checks (scan shift, four-state reset, utilization, cell count, clock skew,
+channel census) are each seen to fail on a bad input. The sign-off timing
+is flat timing of the whole layout, since the block has one level.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Routing is dirty. Global routing ends with 2,631 overflow, at the central
-  channel's south edge, for a cause not yet found, and detailed routing was
-  started on it against the rule of starting only on a clean route. The
-  router stops after six passes with 8,024 violations, which give the DRC
-  markers and the LVS shorts. Antennas are not repaired.
-- Timing and slew: nothing is repaired on routed wires, so setup (-5.75 ns),
-  hold (-1.58 ns), slew and capacitance fail. Repair on global-route
-  parasitics did not finish and is left out (`runs/route.rst`).
-- Clocks: the tree builder leaves the gated branches unbalanced, and the
-  routed trees detour, so skew and port skew fail.
-- The netlist-to-RTL comparison reports 428 registers that differ, while
-  the comparison with the synthesized netlist passes. Not yet investigated.
-- The starting utilization (29.7% against 44%), the outline (1.31:1 against
-  about 1.4:1) and the cell count (52,447 against about 38,000) miss the
-  plan, because the plan's outline does not route at this cell count.
+- Global routing still overflows (3,971 at early global routing), now
+  mostly on wires that the router takes across the north row of macros, for
+  a cause not yet found. Detailed routing, antenna repair, DRC and LVS have
+  not been run on this floorplan; the 8a605da layout's figures stand.
+- Timing and slew: the 8a605da layout had no repair on routed wires. Why
+  repair on global-route parasitics stalls is being measured.
+- Clocks: the tree builder leaves the gated branches unbalanced, so skew
+  and port skew fail.
+- The specified outline (at most 4,030,000 um2, 44%) overflowed at early
+  global routing by 128,807 to 152,630 in three attempts, so the block keeps
+  the routed outline (29.5%, 1.31:1, inside the accepted 1.3 to 1.5 but short
+  of the plan's 1.4).
+- The workload's slowest event takes 32.357 cycles a hit against 32,
+  because same-bin samples stall in the base revision.
+- The ECOs, the hand-off of both revisions and release 1.0 have not been
+  started.
 
-Known weaknesses of the verification: two faults planted by hand in the
-bridge (no clear of the request toggle on a core reset, and a request
-synchronizer of two flops instead of three) were not caught by any bench run,
-because in zero-delay simulation a repeated access falls inside the sweep and
-is refused, and metastability is not modelled. Neither fault is in the
-design. The copies of the held access in the core domain are sampled on
-every edge, and their crossing is listed for sign-off as taken on its reason
-alone, not verified.
+Closed in this revision: the netlist-to-RTL comparison (synthesis had
+merged register arrays into wider words, so flop names no longer matched),
+the bridge's held-access copies (now loaded on the synchronized request and
+qualified by structure), and the two bridge faults planted by hand, which
+the bench (a core reset alone with accesses in the sweep) and the crossings
+check (three synchronizer stages) now catch as sign-off faults.
