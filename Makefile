@@ -10,7 +10,7 @@ PYTHON ?= python3
 LANES ?= 2
 JOBS ?= 8
 
-.PHONY: all model model-check bench mutants coverage early signoff test test-sources test-flow clean
+.PHONY: all model model-check bench mutants coverage early signoff test test-sources test-flow test-eco clean
 
 all: test
 
@@ -19,6 +19,8 @@ model:
 	$(PYTHON) model/selftest.py
 	$(PYTHON) model/fold.py
 	$(PYTHON) model/cases.py $(LANES)
+	$(PYTHON) model/cases.py $(LANES) --revision eco1
+	$(PYTHON) model/cases.py $(LANES) --revision eco2
 
 model-check:
 	$(PYTHON) model/selftest.py
@@ -34,6 +36,7 @@ coverage:
 	signoff run signoff/ophelia.toml --only coverage -j $(JOBS) --out build/signoff/coverage
 
 include flow/flow.mk
+include eco/eco.mk
 
 # Constraints and taps on the placed database
 early: $(FLOW_BUILD)/3_place.odb
@@ -90,12 +93,17 @@ signoff: $(GDS_FILE)
 # Continuous integration
 # The source sign-off and the flow share nothing, so they run side by side.
 test:
-	$(MAKE) --no-print-directory -j2 test-sources test-flow
+	$(MAKE) --no-print-directory -j3 test-sources test-flow test-eco
 
 test-sources:
 	signoff run signoff/ophelia.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/sources
 
 test-flow: place check-floorplan early
+
+# The ECO revisions' sources and benches, on their patched copies
+test-eco: eco1-src eco2-src
+	signoff run signoff/ophelia_eco1.toml --only lock,design,bench -j 4 --out build/signoff/eco1_sources
+	signoff run signoff/ophelia_eco2.toml --only lock,design,bench -j 4 --out build/signoff/eco2_sources
 
 clean:
 	rm -rf build/ophelia build/signoff

@@ -46,8 +46,10 @@ their ``+test`` argument.
      - serious
      - A 13-bit weight from the crossbar through every bank in this
        revision, with whitespace kept in every bank channel.
-     - bench ``saturate`` (weights of 4,095 through the 13-bit path); the
-       ECO 1 run is part of the ECO work
+     - bench ``saturate`` (weights of 4,095 through the 13-bit path), and
+       ``saturate`` of the ECO 1 bench (``signoff/ophelia_eco1.toml``), whose
+       case ``eco1_merge_saturate`` merges charges of 2,048 to 4,095 into
+       weights of 4,096 to 8,190
    * - 4
      - With three lanes the 22nd cycle of a hit asks for samples 64 and 65,
        which a 6-bit index wraps onto samples 0 and 1.

@@ -228,6 +228,55 @@ ends with ERROR.
 takes the fourth result beat, so it includes cycles in which ``res_ready``
 was low.
 
+Registers of the ECO revisions
+------------------------------
+
+The table above is the base revision's. The two ECO revisions (see the
+specification, section Revisions) change two rows and leave the others as
+they are. ``ID`` gives each revision its own number, so that software can
+tell them apart, and ECO 2 turns ``CLIP`` into the charge clip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Revision
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``ID``
+     - ECO 1
+     - RO
+     - 31:16 0x4F52, 15:8 revision 2, 7:0 ``LANES``
+     - 0x4F52_0202
+   * - 0x000
+     - ``ID``
+     - ECO 2
+     - RO
+     - 31:16 0x4F52, 15:8 revision 3, 7:0 ``LANES``
+     - 0x4F52_0302
+   * - 0x01C
+     - ``CLIP``
+     - ECO 1
+     - RW
+     - reserved, as in the base: reads 0, writes are served and ignored
+     - 0
+   * - 0x01C
+     - ``CLIP``
+     - ECO 2
+     - RW, config
+     - 11:0 charge clip (unsigned), 4,095 clips nothing
+     - 4,095 (0x0000_0FFF)
+
+In ECO 2 ``CLIP`` follows the rules of the other configuration registers. A
+write is served only while ``HOLD`` and ``IDLE`` are both set, and at any
+other time it ends with ERROR and changes nothing. Bits 31:12 read as zero
+and ignore writes, so a write of 0xFFFF_FFFF sets 4,095. Reads are served at
+any time. A core reset returns ``CLIP`` to 4,095, and a reset of the AHB half
+alone does not change it. A clip of 0 is legal and empties the map.
+
 Where requests meet
 ===================
 
@@ -266,3 +315,21 @@ Where requests meet
        last result beat has gone.
    * - A core reset between result beats
      - The packet ends without ``res_last``.
+   * - Two samples of one lane cycle in one bin (same bank, word and half)
+     - Base: the second update waits one cycle with ``stall`` high. ECO 1 and
+       ECO 2: the crossbar merges them into one update of ``2q`` (``2 qc``
+       with the clip), and ``stall`` stays low.
+   * - Two samples of one lane cycle in one word, different halves
+     - Every revision: the second update waits one cycle with ``stall`` high,
+       because the bank adds to one half of a word per update.
+   * - Two samples of one lane cycle in one bank, different words
+     - Every revision: the second update waits one cycle with ``stall`` high.
+   * - A merged update on a bin near the limit (ECO 1 and ECO 2)
+     - The bin saturates at 65,535, as for any update. The merged weight is
+       at most 8,190.
+   * - A merged update, then an update of the same word one or two cycles
+       later (ECO 1 and ECO 2)
+     - The later update sees the merged sum (forwarding), as for any update.
+   * - A ``CLIP`` write during an event (ECO 2)
+     - ERROR, no change. The event is mapped and scored with the clip that it
+       started with.

@@ -249,8 +249,9 @@ lane whose ``k`` passes 63 is idle. The samples of one cycle always belong
 to one hit.
 
 Each lane turns its sample into an update: bank, word, half and a 13-bit
-weight ``{1'b0, q}``. The top bit of the weight is 0 in this revision and is
-kept so that a later merge of two updates needs no wider datapath.
+weight ``{1'b0, q}``. The top bit of the weight is 0 in the base revision and
+is kept so that the merge of two updates in ECO 1 needs no wider datapath
+(see Revisions).
 
 The crossbar register holds the updates of one lane cycle. Each cycle every
 bank takes at most one of them, the lowest lane first. Updates that lose wait
@@ -260,8 +261,8 @@ that fall in one bank, and the stall cycles of a hit are the sum over its
 groups of that number less one. ``stall`` is a register, computed from the
 set that will be in the crossbar register in the next cycle. It holds every
 lane stage, the sample counter and the broadcast register through their
-clock gates. Two samples of one cycle that fall in one bin also stall in this
-revision.
+clock gates. Two samples of one cycle that fall in one bin also stall in the
+base revision. ECO 1 merges them instead (see Revisions).
 
 Banks
 -----
@@ -595,3 +596,189 @@ requirements accept (run record *Trial synthesis and the lane count*).
 ``make cell-count`` judges the synthesized netlist and the final database
 against 52,477 with 10% for the clock tree and repair, and reports the
 repair buffers of each run.
+
+Revisions
+=========
+
+The base revision is frozen with its netlist, and two functional ECOs revise
+it on the routed database. The base RTL, bench and test cases stay as they
+are, so that the base still rebuilds. Each ECO keeps its RTL and bench changes
+as patches in ``eco/``, which the build applies to a copy. The reference
+model takes the revision as a switch (``base``, ``eco1`` or ``eco2``), and
+``model/cases.py 2 --revision eco1`` (or ``eco2``) writes that revision's test
+cases. ECO 2 is applied on top of ECO 1, so the revision that carries
+both ECOs merges and clips. Software tells the revisions apart by the
+revision field of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID[15:8]``
+     - Function
+   * - base
+     - 1
+     - as specified above
+   * - ECO 1
+     - 2
+     - base, with same-bin samples merged in the crossbar
+   * - ECO 2
+     - 3
+     - ECO 1, with the charge clip ``CLIP``
+
+Both ECOs are defined at two lanes, the lane count of the frozen netlist,
+where a lane cycle holds at most two samples. At three or four lanes three
+samples could share a bin, and their sum (up to 12,285) would not fit the
+13-bit weight, so the ECO revisions are not built at other lane counts and
+the model refuses them.
+
+ECO 1: merge of same-bin samples
+--------------------------------
+
+In the base revision two updates of one lane cycle that address the same
+bin stall like any other pair in one bank. In ECO 1 the crossbar merges
+them into one update of that bin whose weight is the sum of the two. Both
+samples belong to one hit, so the merged weight is ``2q``, at most 8,190,
+and it travels on the existing 13-bit weight path to the bank. The bank
+adds it to the bin in one read-modify-write, and ``stall`` does not rise for
+the pair.
+
+Only a pair in the same bin merges. The bank adds to one half of a word per
+update, so a pair in one word but different halves still stalls, and so does
+a pair in different words of one bank. The outcomes of two updates of one lane
+cycle are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The two updates address
+     - Base revision
+     - ECO 1 and ECO 2
+   * - the same bank, word and half (the same bin)
+     - one stall cycle, two updates of ``q``
+     - one update of ``2q``, no stall
+   * - the same bank and word, the other half
+     - one stall cycle
+     - one stall cycle, as in the base
+   * - the same bank, another word
+     - one stall cycle
+     - one stall cycle, as in the base
+   * - different banks
+     - no stall
+     - no stall
+
+A merged update is an update like any other to the bank. Its bin saturates at
+65,535, so a bin holding 60,000 that takes a merged 8,190 reads 65,535, and a
+read of the same word one or two cycles later gets the merged sum from the
+write history.
+
+For counts ``c`` and ``q`` that are not negative,
+``min(min(c + q, 65535) + q, 65535) = min(c + 2q, 65535)``, and the order of
+updates to a bin does not change its count. The map, the peaks and every
+result beat of ECO 1 are therefore the base revision's for every input. Only
+the stall cycles change, and with them ``STALLS``, the hit intake rate, the
+cycles at which beats are taken and ``LATENCY``. On the sustained workload
+at two lanes, 164 of 61,792 lane cycles hold a same-bin pair, so the model
+gives 748 stall cycles for ECO 1 against 912 for the base. The bench's
+``workload`` run measures the following (runs of ``signoff/ophelia.toml``,
+``ophelia_eco1.toml`` and ``ophelia_eco2.toml`` with ``--only design,bench``,
+on commit ``f73f563`` with the ECO patches applied to the copies).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO 1
+     - ECO 2 (``CLIP`` at reset)
+   * - ``STALLS``
+     - 912
+     - 748
+     - 748
+   * - stall cycles, % of the intake cycles
+     - 1.461
+     - 1.201
+     - 1.201
+   * - cycles a hit, all events
+     - 30.485
+     - 30.406
+     - 30.406
+   * - cycles a hit, slowest event
+     - 32.357
+     - 32.295
+     - 32.295
+   * - end marker to result, slowest event
+     - 1,755
+     - 1,753
+     - 1,753
+
+The merge saves little on this workload because same-bin pairs are rare at
+a cone of 42 degrees. Hits whose samples all share a bin (a cone sine of 0)
+spend 64 lane cycles a hit in the base and 32 in ECO 1.
+
+ECO 2: charge clip
+------------------
+
+ECO 2 adds the register ``CLIP`` (0x01C), which clips each hit's charge to
+``qc = min(q, CLIP)``. The clipped charge replaces ``q`` in both places where a
+charge counts:
+
+* the update weight of every sample is ``{1'b0, qc}``, so a merged update
+  carries ``2 qc``,
+* the refinement adds ``qc`` times the kernel weight to ``L[p][j]``, so the
+  likelihoods score the same charges as the map.
+
+The hit buffer still stores the raw hit word, and the refinement clips the
+charge that it reads back. Hits out of the window add nothing, as before.
+Stalls and merges depend only on the bins, so the clip does not change them.
+
+``CLIP`` is a configuration register. It is written only while ``HOLD`` and
+``IDLE`` are both set, which keeps the map and the refinement's replay of one
+event on one clip. Its reset value is 4,095, which clips nothing, so an
+ECO 2 block out of reset gives ECO 1's results. A reset of the core returns it
+to 4,095, and a reset of the AHB half alone leaves it.
+
+Two settings are worth working through. With a clip of 0 every weight is 0,
+so the map stays empty and every event gives the empty event's beats (bins 0
+to 3, count 0, angle 0, likelihood 0). With a clip of 1,000 and a cone sine of
+0, a hit of charge 3,000 puts 32 merged updates of 2,000 into its bin, a count
+of 64,000 where ECO 1 saturates at 65,535, and adds at most 8,000 to each
+likelihood.
+
+Testing the revisions
+---------------------
+
+Each revision's bench keeps the twelve runs of the base bench and adds its
+cases to them, each played from a core reset. The base cases keep their
+beats and results in both ECO revisions and take their counters from
+``tests/cases/eco1_NAME.cnt``, since only ``STALLS`` changes. At its reset
+clip ECO 2 gives ECO 1's results and counters, which ``model/cases.py``
+checks, so the ECO 2 bench plays the ECO 1 files as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO 1 adds
+     - ECO 2 adds
+   * - ``onebank``
+     - ``eco1_merge`` (``STALLS`` 0, at most 32 cycles a hit), ``eco1_half``,
+       ``eco1_word``
+     -
+   * - ``saturate``
+     - ``eco1_merge_saturate``
+     -
+   * - ``forward``
+     - ``eco1_merge_forward``
+     -
+   * - ``window``
+     -
+     - ``eco2_clip_zero``, ``eco2_clip_full``, ``eco2_clip_mid``, then
+       ``window`` again at the restored clip
+   * - ``regs``
+     - ``ID`` revision 2
+     - ``ID`` revision 3, ``CLIP`` as a configuration register, refused
+       during an event and while busy
+   * - ``reset_core``, ``reset_ahb``
+     -
+     - ``CLIP`` back at 4,095 after a core reset, kept by an AHB reset

@@ -12,6 +12,7 @@ import workload
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HAZARD_TYPES = ("d1_same", "d1_other", "d2_same", "d2_other")
+MERGED_TYPES = tuple(name + "_merged" for name in HAZARD_TYPES)
 ALL_LANES = (2, 3, 4)
 
 
@@ -46,9 +47,9 @@ class Case:
 
 # directed searches
 
-def single_hit_hazards(d, writes, lanes):
+def single_hit_hazards(d, writes, lanes, revision="base", types=HAZARD_TYPES):
     """Forwarding hazards of a one-hit event whose bin is among the event's peaks."""
-    block = model.Ophelia(lanes, writes)
+    block = model.Ophelia(lanes, writes, revision=revision)
     block.take(model.start_beat(0))
     block.take(model.hit_beat(d, 1, 0))
     counts = {}
@@ -59,13 +60,12 @@ def single_hit_hazards(d, writes, lanes):
                                                     key=model.rank_key)[:4]}
     found = {}
     for name, bin_number in block.event_hazards:
-        if name in HAZARD_TYPES and bin_number in peaks:
+        if name in types and bin_number in peaks:
             found[(name, lanes)] = found.get((name, lanes), 0) + 1
     return found
 
 
-def forwarding_hits(writes, wanted=2, limit=12):
-    """Picks one-hit events until every hazard type is seen twice at every lane count."""
+def random_directions():
     rng = random.Random(17)
     candidates = []
     for index in range(240):
@@ -75,15 +75,22 @@ def forwarding_hits(writes, wanted=2, limit=12):
             pole = 1 if index % 4 else -1
             zenith = rng.uniform(0.0, 12.0) if pole > 0 else rng.uniform(168.0, 180.0)
             candidates.append(unit(zenith, rng.uniform(0.0, 360.0)))
+    return candidates
 
+
+def forwarding_hits(writes, wanted=2, limit=12, lane_counts=ALL_LANES, revision="base", types=HAZARD_TYPES,
+                    candidates=None):
+    """Picks one-hit events until every hazard type is seen twice at every lane count."""
+    if candidates is None:
+        candidates = random_directions()
     scored = []
     for d in candidates:
         found = {}
-        for lanes in ALL_LANES:
-            found.update(single_hit_hazards(d, writes, lanes))
+        for lanes in lane_counts:
+            found.update(single_hit_hazards(d, writes, lanes, revision, types))
         scored.append((d, found))
 
-    need = {(name, lanes): wanted for name in HAZARD_TYPES for lanes in ALL_LANES}
+    need = {(name, lanes): wanted for name in types for lanes in lane_counts}
     chosen = []
     while any(need.values()) and len(chosen) < limit:
         d, found = max(scored, key=lambda item: sum(min(item[1].get(key, 0), need[key]) for key in need))
@@ -470,6 +477,161 @@ def all_cases():
     ]
 
 
+# ECO 1 cases
+
+def same_bank_pairs(d, config):
+    """Same-bank pairs of a hit's lane cycles at two lanes, as (kind, first bin, second bin)."""
+    samples = model.hit_samples(d, config)
+    pairs = []
+    for group in model.lane_groups(2):
+        first, second = model.group_updates(samples, group, 1)
+        if first.bank != second.bank:
+            continue
+        if first.word != second.word:
+            kind = "word"
+        elif first.half != second.half:
+            kind = "half"
+        else:
+            kind = "bin"
+        pairs.append((kind, first.bin, second.bin))
+    return pairs
+
+
+def pair_hits(kind, writes, count, cone_degrees):
+    """One-hit events with a same-bank pair of the given kind that has a bin among the peaks."""
+    # Neighbouring samples jump in azimuth where the cone passes near a pole, which is where pairs in one
+    # word but in different halves turn up
+    config = model.Config(writes)
+    chosen = []
+    peaks_seen = set()
+    for zenith10 in list(range(int(10 * cone_degrees) - 40, int(10 * cone_degrees) + 40, 2)) + list(range(300, 1500, 37)):
+        for azimuth in range(0, 360, 3):
+            d = unit(zenith10 / 10, azimuth)
+            pairs = [pair for pair in same_bank_pairs(d, config) if pair[0] == kind]
+            if not pairs:
+                continue
+            block = model.Ophelia(2, writes, revision="eco1").run([model.start_beat(0), model.hit_beat(d, 1000, 0),
+                                                                   model.end_beat()])
+            peaks = tuple(bin_number for _, bin_number in block.events[0]["peaks"])
+            if peaks in peaks_seen or not any(first in peaks or second in peaks for _, first, second in pairs):
+                continue
+            peaks_seen.add(peaks)
+            chosen.append(d)
+            if len(chosen) == count:
+                return chosen
+    raise SystemExit(f"eco1: only {len(chosen)} hits with a {kind} pair among the peaks")
+
+
+def merge_case():
+    # with a zero cone sine both samples of every lane cycle fall in one bin and merge
+    case = Case("eco1_merge", [model.cone_write(1024, 0)])
+    config = model.Config(case.writes)
+    number = 0xE00
+    for bank in range(8):
+        for half in (0, 1):
+            case.event(number, [bin_hit(bank, 20 + 2 * bank, half, 300 + 41 * (2 * bank + half), config)])
+            number += 1
+
+    # 64 hits in one event, which the bench times for the intake rate
+    rng = random.Random(47)
+    case.event(number, [(workload.q10(workload.isotropic(rng)), 200 + 13 * i, 0) for i in range(64)])
+    return case
+
+
+def pair_case(name, kind, number):
+    case = Case(name)
+    hits = [(d, 1000 - 60 * index, 0) for index, d in enumerate(pair_hits(kind, case.writes, 4, 42.0))]
+    for index, hit in enumerate(hits):
+        case.event(number + index, [hit])
+    case.event(number + len(hits), hits)
+    return case
+
+
+def merge_saturate_case():
+    case = Case("eco1_merge_saturate", [model.cone_write(1024, 0)])
+    first = unit(63.0, 200.0)
+    second = unit(101.0, 20.0)
+    third = unit(150.0, 300.0)
+
+    # merged weights of 4,096 and more need the weight's top bit
+    case.event(0xE20, [(first, 2048, 0)])
+    case.event(0xE21, [(second, 3000, 0)])
+    case.event(0xE22, [(third, 4095, 0), (first, 2100, 0)])
+
+    # 64 x 937 = 59,968, and the first merged 8,190 of the next hit saturates the bin
+    case.event(0xE23, [(first, 937, 0), (first, 4095, 0), (second, 1000, 0)])
+
+    # 64 x 1,000 = 64,000 stays below the limit and the next merged 2,000 goes over
+    case.event(0xE24, [(second, 1000, 0), (second, 1000, 0), (third, 1023, 0), (third, 1, 0)])
+    return case
+
+
+def merge_forward_case():
+    writes = [cone(10.0)]
+    case = Case("eco1_merge_forward", writes)
+    # merged updates followed by the other half of their word are found only near a pole
+    near_pole = [unit(zenith10 / 10, azimuth) for zenith10 in range(0, 200, 3) for azimuth in range(0, 360, 7)]
+    chosen, missing = forwarding_hits(writes, lane_counts=(2,), revision="eco1", types=MERGED_TYPES,
+                                      candidates=near_pole)
+    if missing:
+        raise SystemExit(f"eco1_merge_forward: hazards not covered {missing}")
+    for index, d in enumerate(chosen):
+        case.event(0xE30 + index, [(d, 1000 - 37 * index, 0)])
+    case.event(0xE40, [(d, 400 + 50 * index, 0) for index, d in enumerate(chosen)])
+    return case
+
+
+def eco1_cases():
+    return [
+        merge_case(),
+        pair_case("eco1_half", "half", 0xE50),
+        pair_case("eco1_word", "word", 0xE60),
+        merge_saturate_case(),
+        merge_forward_case(),
+    ]
+
+
+# ECO 2 cases
+
+def larger_charges(event_list, factor):
+    return [(number, [(d, min(4095, factor * q), t) for d, q, t in hits]) for number, hits in event_list]
+
+
+def clip_zero_case():
+    case = Case("eco2_clip_zero", [model.clip_write(0)])
+    for number, hits in workload.events(seed=53, count=2, hits=96):
+        case.event(number, hits)
+    case.event(0xF02, [(unit(63.0, 200.0), 4095, 0)])
+    return case
+
+
+def clip_full_case():
+    # the unused bits are written too, and 4,095 must clip nothing
+    case = Case("eco2_clip_full", [model.clip_write(0xFFFFFFFF)])
+    probe = unit(70.0, 130.0)
+    case.event(0xF10, [(probe, 4095, 0)])
+    case.event(0xF11, [(probe, 4094, 0)])
+    for number, hits in larger_charges(workload.events(seed=59, count=1, hits=96), 8):
+        case.event(number, hits)
+    return case
+
+
+def clip_mid_case():
+    case = Case("eco2_clip_mid", [model.clip_write(1000)])
+    for number, hits in larger_charges(workload.events(seed=61, count=2, hits=128), 4):
+        case.event(number, hits)
+
+    # charges on both sides of the clip, on one direction
+    probe = unit(70.0, 130.0)
+    for index, q in enumerate((999, 1000, 1001, 4095)):
+        case.event(0xF20 + index, [(probe, q, 0)])
+    return case
+
+
+def eco2_cases():
+    return [clip_zero_case(), clip_full_case(), clip_mid_case()]
+
+
 # files
 
 def write_lines(path, comment, lines):
@@ -487,7 +649,13 @@ def write_case(directory, case, block):
                 [f"{len(case.writes):011x}"] + [f"{address:03x}{data:08x}" for address, data in case.writes])
     write_lines(base + ".res", f"{case.name}: beat count, then res_data beats",
                 [f"{len(block.results):016x}"] + [f"{beat:016x}" for beat in block.results])
-    write_lines(base + ".cnt", f"{case.name}: EVENTS HITS DROPPED OUTWIN STALLS at LANES {block.lanes}",
+    write_counts(directory, case.name, block)
+
+
+def write_counts(directory, name, block):
+    revision = "" if block.revision == "base" else f", revision {block.revision}"
+    write_lines(os.path.join(directory, name + ".cnt"),
+                f"{name}: EVENTS HITS DROPPED OUTWIN STALLS at LANES {block.lanes}{revision}",
                 [f"{value:08x}" for value in block.counter_values()])
 
 
@@ -533,13 +701,75 @@ def describe(case, block):
     return "\n".join(lines)
 
 
+# revisions
+
+def without_clip(writes):
+    return [(address, data) for address, data in writes if address != model.CLIP]
+
+
+def write_eco1(directory):
+    """ECO 1 keeps every base case's beats and results, so only their counters are written, as eco1_NAME.cnt."""
+    for case in all_cases():
+        base = model.Ophelia(2, case.writes).run(case.beats)
+        block = model.Ophelia(2, case.writes, revision="eco1").run(case.beats)
+        if block.results != base.results or block.counter_values()[:4] != base.counter_values()[:4]:
+            raise SystemExit(f"eco1: {case.name} differs from the base revision beyond STALLS")
+        write_counts(directory, "eco1_" + case.name, block)
+        print(f"{case.name}: STALLS {base.counter_values()[4]} in the base, {block.counter_values()[4]} in ECO 1")
+
+    taken = {"eco1_" + case.name for case in all_cases()} & {case.name for case in eco1_cases()}
+    if taken:
+        raise SystemExit(f"eco1: cases named like the base cases' counters {sorted(taken)}")
+    for case in eco1_cases():
+        block = model.Ophelia(2, case.writes, revision="eco1").run(case.beats)
+        base = model.Ophelia(2, case.writes).run(case.beats)
+        if block.results != base.results:
+            raise SystemExit(f"eco1: {case.name} results differ from the base revision's")
+        write_case(directory, case, block)
+        print(describe(case, block))
+        print(f"  STALLS {base.counter_values()[4]} in the base, merged updates {block.stats['merged_updates']}")
+
+
+def write_eco2(directory):
+    """At its reset clip ECO 2 is ECO 1, so the ECO 2 bench plays the ECO 1 files and only the clip cases are new."""
+    for case in all_cases() + eco1_cases():
+        merging = model.Ophelia(2, case.writes, revision="eco1").run(case.beats)
+        block = model.Ophelia(2, case.writes, revision="eco2").run(case.beats)
+        if (block.results, block.counter_values()) != (merging.results, merging.counter_values()):
+            raise SystemExit(f"eco2: {case.name} differs from ECO 1 at the reset clip")
+
+    empty = [model.result_beat(index, 0, 0, 0, 0) for index in range(4)]
+    for case in eco2_cases():
+        block = model.Ophelia(2, case.writes, revision="eco2").run(case.beats)
+        merging = model.Ophelia(2, without_clip(case.writes), revision="eco1").run(case.beats)
+        clip = model.Config(case.writes, revision="eco2").clip
+        if clip == 4095 and block.results != merging.results:
+            raise SystemExit(f"eco2: {case.name} is clipped at 4,095")
+        if clip == 0 and any(beat & ~0x7F != empty[index % 4] for index, beat in enumerate(block.results)):
+            raise SystemExit(f"eco2: {case.name} maps charge at a clip of 0")
+        if block.counter_values() != merging.counter_values():
+            raise SystemExit(f"eco2: {case.name} counters depend on the clip")
+        write_case(directory, case, block)
+        print(describe(case, block))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lanes", nargs="?", type=int, default=4, help="LANES of the RTL (2 to 4)")
+    parser.add_argument("--revision", choices=tuple(model.REVISIONS), default="base",
+                        help="base writes NAME.*, eco1 writes eco1_*, eco2 writes eco2_*")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     arguments = parser.parse_args()
+    if arguments.revision != "base" and arguments.lanes != 2:
+        parser.error("the ECO revisions are defined at two lanes")
 
     os.makedirs(arguments.out, exist_ok=True)
+    if arguments.revision == "eco1":
+        write_eco1(arguments.out)
+        return
+    if arguments.revision == "eco2":
+        write_eco2(arguments.out)
+        return
     for case in all_cases():
         block = model.Ophelia(arguments.lanes, case.writes).run(case.beats)
         write_case(arguments.out, case, block)

@@ -13,13 +13,17 @@ WORDS = 512
 BIN_MAX = 65535
 ACCUMULATOR_MASK = (1 << 24) - 1
 
+# revisions and their ID[15:8]
+REVISIONS = {"base": 1, "eco1": 2, "eco2": 3}
+
 CONE = 0x010
 WINDOW = 0x014
 KERNEL = 0x018
+CLIP = 0x01C
 TRIAL = 0x040
 
 Hit = namedtuple("Hit", "d q t inwin")
-Update = namedtuple("Update", "lane sample bin bank word half weight")
+Update = namedtuple("Update", "lane sample bin bank word half weight merged", defaults=(False,))
 
 
 # integer arithmetic
@@ -69,7 +73,9 @@ def hit_fields(beat):
 # configuration registers
 
 class Config:
-    def __init__(self, writes=()):
+    def __init__(self, writes=(), revision="base"):
+        self.revision = revision
+        self.clip = tables.CLIP
         self.cone_cos = tables.CONE_COS
         self.cone_sin = tables.CONE_SIN
         self.win_lo = tables.WINDOW_LO
@@ -90,11 +96,16 @@ class Config:
             self.kernel = data & 0xFFF
         elif TRIAL <= address < TRIAL + 64 and address % 4 == 0:
             self.trials[(address - TRIAL) // 4] = signed(data, 12)
+        elif address == CLIP and self.revision == "eco2":
+            self.clip = data & 0xFFF
         else:
             raise ValueError(f"not a configuration register: {address:#05x}")
 
     def in_window(self, t):
         return self.win_lo <= t <= self.win_hi
+
+    def charge(self, q):
+        return min(q, self.clip)
 
 
 def cone_write(cone_cos, cone_sin):
@@ -111,6 +122,10 @@ def kernel_write(width):
 
 def trial_write(j, cosine):
     return TRIAL + 4 * j, cosine & 0xFFF
+
+
+def clip_write(clip):
+    return CLIP, clip
 
 
 # basis of a hit
@@ -238,6 +253,19 @@ def group_updates(samples, group, weight, fold_function=fold):
     return updates
 
 
+def merge_updates(updates):
+    """ECO 1: updates of one lane cycle in one bin become one update of their summed weight."""
+    merged = {}
+    for update in updates:
+        place = (update.bank, update.word, update.half)
+        if place in merged:
+            first = merged[place]
+            merged[place] = first._replace(weight=first.weight + update.weight, merged=True)
+        else:
+            merged[place] = update
+    return list(merged.values())
+
+
 def crossbar_rounds(updates):
     rounds = []
     pending = list(updates)
@@ -327,7 +355,7 @@ def likelihoods(hits, bins, config):
             for j, trial in enumerate(config.trials):
                 shift = kernel_shift(abs(c - trial), config.kernel)
                 if shift is not None:
-                    scores[p][j] = (scores[p][j] + (hit.q << shift)) & ACCUMULATOR_MASK
+                    scores[p][j] = (scores[p][j] + (config.charge(hit.q) << shift)) & ACCUMULATOR_MASK
     return scores
 
 
@@ -365,14 +393,20 @@ class Ophelia:
     between two hits depends on the input unit's timing.
     """
 
-    def __init__(self, lanes=4, writes=(), fold_function=fold):
+    def __init__(self, lanes=4, writes=(), fold_function=fold, revision="base"):
         if not 2 <= lanes <= 4:
             raise ValueError("LANES must be 2 to 4")
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        if revision != "base" and lanes != 2:
+            raise ValueError("the ECO revisions are defined at two lanes")
+        self.revision = revision
+        self.merging = revision != "base"
         self.lanes = lanes
         self.groups = lane_groups(lanes)
         self.fold_function = fold_function
         self.places = bin_places(fold_function)
-        self.config = Config(writes)
+        self.config = Config(writes, revision)
         self.counters = dict.fromkeys(("EVENTS", "HITS", "DROPPED", "OUTWIN", "STALLS"), 0)
         self.stats = Counter()
         self.results = []
@@ -436,12 +470,15 @@ class Ophelia:
 
         timeline = []
         for group in self.groups:
-            updates = group_updates(samples, group, hit.q, self.fold_function)
+            updates = group_updates(samples, group, self.config.charge(hit.q), self.fold_function)
+            bins = [update.bin for update in updates]
+            if self.merging:
+                updates = merge_updates(updates)
+                self.stats["merged_updates"] += sum(update.merged for update in updates)
             rounds = crossbar_rounds(updates)
             stalls = len(rounds) - 1
             self.stats["lane_cycles"] += 1
             self.stats["stall_lane_cycles"] += stalls > 0
-            bins = [update.bin for update in updates]
             self.stats["same_bin_lane_cycles"] += len(set(bins)) < len(bins)
             for _ in range(stalls):
                 self.count("STALLS")
@@ -473,6 +510,9 @@ class Ophelia:
                     if earlier is not None and earlier.word == update.word:
                         half = "same" if earlier.half == update.half else "other"
                         self.event_hazards.append((f"d{distance}_{half}", update.bin))
+                        # a stale read here loses the merged weight, so the earlier bin is the one to watch
+                        if earlier.merged:
+                            self.event_hazards.append((f"d{distance}_{half}_merged", earlier.bin))
                         break
 
     # search, refinement and results

@@ -271,10 +271,189 @@ def sensitivity():
         check("window finds an open upper bound", differs("window", 4))
 
 
+# the revisions
+
+def revision_values():
+    point = [model.cone_write(1024, 0)]
+    hits = [((0, 0, 1024), 100, 0)]
+    base = one_event(1, hits, lanes=2, writes=point)
+    merged = model.Ophelia(2, point, revision="eco1").run(base_beats(1, hits))
+    check("ECO 1 merges every lane cycle of a hit at cone sine 0 and does not stall",
+          merged.counter_values()[4] == 0 and base.counter_values()[4] == 32 and merged.results == base.results,
+          (merged.counter_values(), base.counter_values()))
+
+    updates = [model.Update(0, 0, 5, 3, 7, 1, 4095), model.Update(1, 1, 5, 3, 7, 1, 4095)]
+    check("two updates of one bin merge into 8,190", model.merge_updates(updates)
+          == [model.Update(0, 0, 5, 3, 7, 1, 8190, True)])
+    other_half = [model.Update(0, 0, 5, 3, 7, 1, 9), model.Update(1, 1, 4, 3, 7, 0, 9)]
+    other_word = [model.Update(0, 0, 5, 3, 7, 1, 9), model.Update(1, 1, 21, 3, 8, 1, 9)]
+    check("updates of other halves or other words do not merge",
+          model.merge_updates(other_half) == other_half and model.merge_updates(other_word) == other_word)
+    check("a merged 8,190 saturates a bin of 60,000", model.add_half(60000, 0, 8190) == (65535, True))
+
+    check("revision numbers of ID", model.REVISIONS == {"base": 1, "eco1": 2, "eco2": 3})
+    for revision in ("eco1", "eco2"):
+        try:
+            model.Ophelia(4, revision=revision)
+            refused = False
+        except ValueError:
+            refused = True
+        check(f"{revision} is refused at four lanes", refused)
+
+    config = model.Config(revision="eco2")
+    check("CLIP resets to 4,095", config.clip == 4095 and config.charge(4095) == 4095)
+    config.write(model.CLIP, 0xFFFFF3E8)
+    check("CLIP keeps bits 11:0", config.clip == 1000 and config.charge(1001) == 1000 and config.charge(999) == 999)
+    try:
+        model.Config([model.clip_write(1000)], revision="eco1")
+        refused = False
+    except ValueError:
+        refused = True
+    check("CLIP is not a configuration register before ECO 2", refused)
+
+    # c = 784 against the trials gives weights 1 to 8, so a hit of 3,000 adds 8,000 at the clip of 1,000
+    hit = model.Hit((0, 0, 1024), 3000, 0, True)
+    scores = model.likelihoods([hit], [56 * 128], model.Config([model.clip_write(1000)], revision="eco2"))[0]
+    check("likelihoods use the clipped charge", max(scores) == 8000, scores)
+
+    clipped = model.Ophelia(2, point + [model.clip_write(1000)], revision="eco2").run(base_beats(2, [((0, 0, 1024), 3000, 0)]))
+    check("a hit of 3,000 at the clip of 1,000 counts 64,000", model.result_fields(clipped.results[0])["count"] == 64000)
+    empty = model.Ophelia(2, [model.clip_write(0)], revision="eco2").run(base_beats(5, [((0, 0, 1024), 4095, 0)]))
+    check("a clip of 0 gives the empty event's beats", empty.results == one_event(5, []).results)
+
+
+def base_beats(number, hits):
+    return [model.start_beat(number)] + [model.hit_beat(d, q, t) for d, q, t in hits] + [model.end_beat()]
+
+
+class StaleMergedForwarding(model.Ophelia):
+    """Reads the macro instead of forwarding from a merged update, for one distance and one half."""
+
+    def __init__(self, writes, distance, half):
+        super().__init__(2, writes, revision="eco1")
+        self.distance = distance
+        self.half = half
+
+    def write_banks(self, timeline):
+        written = {}
+        for t, cycle in enumerate(timeline):
+            for bank, update in cycle.items():
+                memory = self.banks[bank]
+                value = memory[update.word]
+                for distance in (1, 2):
+                    earlier = written.get((t - distance, bank))
+                    if earlier and earlier[0] == update.word:
+                        same = earlier[1] == update.half
+                        if earlier[3] and distance == self.distance and same == (self.half == "same"):
+                            value = earlier[2]
+                        break
+                written[(t, bank)] = (update.word, update.half, memory[update.word], update.merged)
+                memory[update.word], _ = model.add_half(value, update.half, update.weight)
+
+
+class UnclippedLanes(model.Ophelia):
+    """Clips the charge in the refinement only."""
+
+    def transform(self, hit):
+        clip = self.config.clip
+        self.config.clip = 4095
+        super().transform(hit)
+        self.config.clip = clip
+
+
+def merge_on(key):
+    def merge(updates):
+        merged = {}
+        for update in updates:
+            place = key(update)
+            if place in merged:
+                merged[place] = merged[place]._replace(weight=merged[place].weight + update.weight, merged=True)
+            else:
+                merged[place] = update
+        return list(merged.values())
+    return merge
+
+
+def revision_sensitivity():
+    built = {case.name: case for case in cases.eco1_cases() + cases.eco2_cases()}
+    revision = {name: "eco2" if name.startswith("eco2") else "eco1" for name in built}
+    merging = model.merge_updates
+
+    def outcome(name, make=None):
+        case = built[name]
+        if make is None:
+            block = model.Ophelia(2, case.writes, revision=revision[name])
+        else:
+            block = make(case.writes)
+        block.run(case.beats)
+        return block.results, block.counter_values()
+
+    reference = {name: outcome(name) for name in built}
+
+    def results_differ(name, make=None):
+        return outcome(name, make)[0] != reference[name][0]
+
+    def stalls_differ(name, make=None):
+        return outcome(name, make)[1][4] != reference[name][1][4]
+
+    with patched(model, "merge_updates", lambda updates: updates):
+        check("eco1_merge finds a same-bin pair that stalls", stalls_differ("eco1_merge"))
+    with patched(model, "merge_updates", merge_on(lambda update: (update.bank, update.word))):
+        check("eco1_half finds a pair of two halves merged into one", results_differ("eco1_half"))
+        check("eco1_half finds a pair of two halves that does not stall", stalls_differ("eco1_half"))
+    with patched(model, "merge_updates", merge_on(lambda update: (update.bank, update.half))):
+        check("eco1_word finds a pair of two words merged into one", results_differ("eco1_word"))
+        check("eco1_word finds a pair of two words that does not stall", stalls_differ("eco1_word"))
+    with patched(model, "merge_updates", lambda updates: [update._replace(weight=update.weight & 0xFFF)
+                                                          for update in merging(updates)]):
+        check("eco1_merge_saturate finds a merged weight cut to 12 bits", results_differ("eco1_merge_saturate"))
+    with patched(model, "merge_updates", lambda updates: [update._replace(weight=update.weight // 2 if update.merged
+                                                                          else update.weight)
+                                                          for update in merging(updates)]):
+        check("eco1_merge finds a merged update that adds one charge", results_differ("eco1_merge"))
+    with patched(model, "add_half", lambda value, half, weight: (
+            (value + (weight << (16 * half))) & 0xFFFFFFFF if half else
+            (value & 0xFFFF0000) | ((value + weight) & 0xFFFF), False)):
+        check("eco1_merge_saturate finds a wrapping bin", results_differ("eco1_merge_saturate"))
+    for distance in (1, 2):
+        for half in ("same", "other"):
+            check(f"eco1_merge_forward finds stale data after a merged update at distance {distance}, {half} half",
+                  results_differ("eco1_merge_forward", lambda writes: StaleMergedForwarding(writes, distance, half)))
+
+    with patched(model.Config, "charge", lambda self, q: q):
+        for name in ("eco2_clip_zero", "eco2_clip_mid"):
+            check(f"{name} finds a missing clip", results_differ(name))
+    with patched(model.Config, "charge", lambda self, q: min(q, self.clip - 1) if q >= self.clip else q):
+        for name in ("eco2_clip_full", "eco2_clip_mid"):
+            check(f"{name} finds a clip one below the register", results_differ(name))
+    check("eco2_clip_mid finds a clip in the refinement only",
+          results_differ("eco2_clip_mid", lambda writes: UnclippedLanes(2, writes, revision="eco2")))
+    likelihoods = model.likelihoods
+
+    def unclipped_likelihoods(hits, bins, config):
+        clip = config.clip
+        config.clip = 4095
+        scores = likelihoods(hits, bins, config)
+        config.clip = clip
+        return scores
+
+    with patched(model, "likelihoods", unclipped_likelihoods):
+        check("eco2_clip_mid finds a clip at the lanes only", results_differ("eco2_clip_mid"))
+    write = model.Config.write
+
+    def narrow_clip(self, address, data):
+        write(self, address, data & 0x7FF if address == model.CLIP else data)
+
+    with patched(model.Config, "write", narrow_clip):
+        check("eco2_clip_full finds a clip register of 11 bits", results_differ("eco2_clip_full"))
+
+
 def main():
     hand_values()
     invariants()
     sensitivity()
+    revision_values()
+    revision_sensitivity()
     print()
     if failures:
         print(f"{len(failures)} check(s) failed")

@@ -36,6 +36,7 @@ TRIAL_COS = [rnd(1024 * math.cos(math.radians(34 + j))) for j in range(16)]
 KERNEL_WIDTH = 64
 WINDOW_LO = -512
 WINDOW_HI = 511
+CLIP = 4095
 
 TABLES = {
     "rsqrt": (RSQRT, 17),

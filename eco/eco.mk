@@ -1,0 +1,72 @@
+# ECO revisions, included by the top Makefile
+#
+# Each revision is a copy of the frozen sources under build/ecoN/src with its
+# patches applied (ECO 2 on top of ECO 1), a design description
+# build/ecoN/design.json that points at the copy, and its synthesized netlist.
+# As in the flow, a copy is redone only when the content of a base file or a
+# patch changes.
+
+ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests/cases -type f))
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+
+.PHONY: eco1-src eco2-src eco1-synth eco2-synth eco-hash-force
+
+eco-hash-force:
+
+# Design description of a copy
+# Sources, bench, bench data and model come from the copy, and the bench
+# reads its test cases there.
+define eco_design_script
+import json, os, sys
+folder = sys.argv[1]
+source = os.path.join(folder, "src")
+def copy(path):
+    return os.path.join(source, path)
+design = json.load(open(copy("design.json")))
+design["files"] = [copy(path) for path in design["files"]]
+design["inc"] = [copy(path) for path in design["inc"]]
+bench = design["bench"]
+for key in ("files", "inc", "data"):
+    bench[key] = [copy(path) for path in bench[key]]
+bench["plusargs"] = [f"{args} +case_dir={copy('tests/cases')}" for args in bench["plusargs"]]
+design["model"] = copy(design["model"])
+with open(os.path.join(folder, "design.json"), "w") as out:
+    json.dump(design, out, indent=2)
+    out.write("\n")
+endef
+export eco_design_script
+
+# Revision: $(1) name, $(2) patches in the order applied
+define eco_revision
+build/$(1)/hashes/src: $(ECO_SOURCES) $(2) eco/eco.mk eco-hash-force
+	@mkdir -p $$(@D)
+	@sha256sum $(ECO_SOURCES) $(2) eco/eco.mk | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): sources changed"; fi
+
+build/$(1)/design.json: build/$(1)/hashes/src
+	@echo "$(1): copy of the sources with $(2)"
+	@rm -rf build/$(1)/src
+	@mkdir -p build/$(1)/src
+	@cp --parents $(ECO_SOURCES) build/$(1)/src
+	@for file in $(2); do patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d build/$(1)/src < $$$$file || exit 1; done
+	$$(PYTHON) -c "$$$$eco_design_script" build/$(1)
+
+$(1)-src: build/$(1)/design.json
+
+build/$(1)/hashes/synth: build/$(1)/design.json flow/synth.tcl flow/ophelia/setup.tcl eco-hash-force
+	@{ echo "LANES=$$(LANES)"; sha256sum build/$(1)/design.json build/$(1)/src/rtl/*.sv flow/synth.tcl flow/ophelia/setup.tcl; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) synth: inputs changed"; fi
+
+build/$(1)/1_synth.v: build/$(1)/hashes/synth
+	@mkdir -p build/$(1)/logs
+	RTL_FILES="$$$$($$(PYTHON) -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')" \
+	    LANES="$$(LANES)" SYNTH_NETLIST=$$@.tmp SYNTH_REPORTS=build/$(1)/synth \
+	    $$(YOSYS) -q -l build/$(1)/logs/1_synth.log -c flow/synth.tcl
+	mv $$@.tmp $$@
+
+$(1)-synth: build/$(1)/1_synth.v
+endef
+
+$(eval $(call eco_revision,eco1,$(ECO1_PATCHES)))
+$(eval $(call eco_revision,eco2,$(ECO2_PATCHES)))
