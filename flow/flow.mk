@@ -17,7 +17,7 @@ SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
 SRAM_FLOW_LEF := build/flow/$(SRAM).lef
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts grt route finish picture route-early flow-report check-floorplan flow-hash-force
+.PHONY: synth floorplan place cts grt route route-repair finish picture route-early flow-report check-floorplan flow-hash-force
 
 flow-hash-force:
 
@@ -35,7 +35,8 @@ $(eval $(call stage_hash,place,$(FLOW_BUILD)/2_floorplan.odb flow/place.tcl cons
 $(eval $(call stage_hash,cts,$(FLOW_BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,grt,$(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_LIBRARY),))
-$(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_route.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,route-repair,$(FLOW_BUILD)/5_route.odb flow/route_repair.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_3_repair.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl flow/ophelia/routing.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 
@@ -104,12 +105,20 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/route
 	STAGE_INPUT=$(FLOW_BUILD)/5_1_grt.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
 	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_route.log flow/route.tcl
 
+# Repair on extracted parasitics, incremental routing and fill
+route-repair: $(FLOW_BUILD)/5_3_repair.odb
+
+$(FLOW_BUILD)/5_3_repair.odb: $(FLOW_HASHES)/route-repair
+	@mkdir -p $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_3_repair.log flow/route_repair.tcl
+
 # Final database, DEF, netlist and parasitics
 finish: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_HASHES)/finish
 	@mkdir -p $(FLOW_LOGS)
-	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	STAGE_INPUT=$(FLOW_BUILD)/5_3_repair.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
 	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # Picture of the final layout

@@ -26,11 +26,32 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on the routed wires is left out of this pass: repair_design on
-# global-route parasitics had not finished its first 5,100 of 66,496 nets
-# after 12 minutes inside the router's incremental mode, nor after 5
-# minutes outside it. The clock tree stage's repair on placement
-# parasitics stands.
+# Electrical repair on the routed wires
+# repair_design reroutes every net that it changes, and on a route that
+# ends with overflow each reroute reruns the router's congestion loop over
+# the whole grid, about a second a net (run record *Electrical repair on
+# global-route parasitics*). Changed nets are therefore estimated from
+# their Steiner trees during the repair, and rerouted together at the end
+# of each pass. A third pass lost slack and added overflow.
+foreach pass {1 2} {
+    global_route -start_incremental -allow_congestion -congestion_iterations 40 -resistance_aware
+    est::set_parasitics_src placement
+    repair_design -slew_margin 20 -cap_margin 20
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental -allow_congestion -congestion_iterations 40 -resistance_aware
+    estimate_parasitics -global_routing
+    puts "global route: electrical repair pass $pass done"
+}
+puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Antennas on the routed guides
+# Diodes placed now cost no extra detailed route. The margin covers the
+# step from guides to wires.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+check_placement -verbose
+
 save_stage $env(STAGE_OUTPUT)
 
 # Functional timing at the global route, for the record

@@ -13,8 +13,53 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # scan enable tree, which are built by location. The timing-driven pass
 # then places everything again against them. Without the tree, its
 # resizer spends hours on the scan enable.
+# Bank regions
+# The placer's own region mode fails on this floorplan: it counts 180,819
+# um2 of fixed area into every bank region (GPL-0019, utilization -7%),
+# and the regions' overflow then never falls. The floorplan's regions are
+# therefore read as lists and removed, and each bank's cells are spread
+# over its region in the order that the first pass gives them, then held
+# there while the rest is placed again.
+set block [ord::get_db_block]
+set bank_regions {}
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set cells [region_cells $region]
+    lappend bank_regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $cells
+    odb::dbRegion_destroy $region
+}
+
+proc spread_in_box {cells box} {
+    lassign $box left bottom right top
+    set count [llength $cells]
+    set by_x [lsort -integer -index 1 [lmap cell $cells {list $cell [lindex [$cell getLocation] 0]}]]
+    set by_y [lsort -integer -index 1 [lmap cell $cells {list $cell [lindex [$cell getLocation] 1]}]]
+    set rank 0
+    foreach entry $by_x {
+        set cell [lindex $entry 0]
+        set width [[$cell getMaster] getWidth]
+        set new_x($cell) [expr {$left + int(($rank + 0.5) / $count * ($right - $left - $width))}]
+        incr rank
+    }
+    set rank 0
+    foreach entry $by_y {
+        set cell [lindex $entry 0]
+        set height [[$cell getMaster] getHeight]
+        $cell setLocation $new_x($cell) [expr {$bottom + int(($rank + 0.5) / $count * ($top - $bottom - $height))}]
+        incr rank
+    }
+}
+
 global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -corner_avoidance 0
+foreach {box cells} $bank_regions {
+    spread_in_box $cells $box
+    foreach cell $cells {
+        $cell setPlacementStatus FIRM
+    }
+}
+puts "place: [expr {[llength $bank_regions] / 2}] bank regions spread"
+set pin_distance [[odb::dbDoubleProperty_find [ord::get_db_block] pin_distance] getValue]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_distance -corner_avoidance 0
 
 # Scan chains and the scan enable tree
 set scan_masters [lsort -unique [dict values $scan_twins]]
@@ -25,6 +70,44 @@ buffer_tree scan_en 24 {sky130_fd_sc_hd__buf_4 A X}
 # The routability-driven pass inflates cells where the placer's own global
 # route finds congestion, at the central channel's mouths and edges.
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach {box cells} $bank_regions {
+    foreach cell $cells {
+        $cell setPlacementStatus PLACED
+    }
+}
+
+# Read flops at the macros
+# Each bank's logic is placed beside its macro's din0 pins, so the placer
+# would pull the read flops across the macro to it. They go beside the
+# dout1 pins on the macro's west edge instead, and the word reaches the
+# logic flop to flop.
+foreach macro [expr {[llength $bank_regions] > 0 ? [instances_of $sram_master] : {}}] {
+    set macro_left [ord::dbu_to_microns [[$macro getBBox] xMin]]
+    foreach iterm [$macro getITerms] {
+        if {![string match {dout1*} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin_y [ord::dbu_to_microns [[$iterm getBBox] yMin]]
+        set moved {}
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {$cell eq $macro} continue
+            lappend moved $cell
+            foreach output [$cell getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach next [[$output getNet] getITerms] {
+                    if {[[[$next getInst] getMaster] isSequential]} {
+                        lappend moved [$next getInst]
+                    }
+                }
+            }
+        }
+        foreach cell [lsort -unique $moved] {
+            $cell setLocation [ord::microns_to_dbu [expr {max(0.0, $macro_left - 14)}]] [ord::microns_to_dbu $pin_y]
+        }
+    }
+}
 
 # The density limits serve global placement only. The legalizer would take
 # them for full blockages.

@@ -1,4 +1,4 @@
-# Detailed routing stage: detailed routing, antenna check and fill
+# Detailed routing stage: detailed routing and antenna repair
 source [file join [file dirname [info script]] ophelia setup.tcl]
 source [file join [file dirname [info script]] lib flow.tcl]
 
@@ -9,19 +9,19 @@ set report_dir $env(REPORT_DIR)
 file mkdir $report_dir
 
 # Detailed routing
-# The first pass left 115,591 violations on this design and each later
-# pass took over ten minutes, so the router stops after its fifth pass and
-# the violations it leaves are the stage's figure.
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
-    -droute_end_iter 5 -save_guide_updates -verbose 1
+    -droute_end_iter $route_passes -save_guide_updates -verbose 1
 
 # Antennas
-# Repair would need another detailed route of the whole design, so this
-# pass only reports them.
+# Diodes go on the nets that still break a rule after routing, and the
+# router then mends the changed nets. Long nets can break a rule again
+# once rerouted, so this repeats up to three times.
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+    detailed_route -output_drc [file join $report_dir route_drc.rpt] \
+        -droute_end_iter $route_passes -verbose 1
+    incr round
+}
 check_antennas -report_file [file join $report_dir antenna.rpt]
-
-# Fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
 save_stage $env(STAGE_OUTPUT)

@@ -17,8 +17,9 @@ placement.
 Cause
 =====
 
-The violations are spread over 4,302 nets and are not confined to a few
-large ones. Of these, 2,366 are logic nets, 1,458 are nets of buffers that
+On the parasitics of the database's own guides (15,398 slew and 303
+capacitance pins), the violations are spread over 4,302 nets and are not
+confined to a few large ones. Of these, 2,366 are logic nets, 1,458 are nets of buffers that
 the placement repair inserted, and 450 end at SRAM pins. The scan enable and
 reset trees account for 12 nets, the worst at 0.76 ns. The router's detours
 are the real difference from placement. Over all nets the global route is
@@ -47,10 +48,10 @@ the global route, the repair log shows this progress::
       1135       5000 |     +0.3% |     626 |     626 |           718 |     61496
       1209       6000 |     +0.3% |     783 |     673 |           791 |     60496
 
-The first 6,749 nets were timed one by one. 5,871 of them took under 10 ms
-each (2 s together). 865, about as many as the repair had changed by then,
-took 0.1 to 7.2 s each (median 0.88 s, 841 s in all). The slowest were bank drivers such as
-``g_bank[7].u_bank/_1841_/Y`` at 7.2 s. At that rate the run would take
+The first 6,749 nets were timed one by one. Of these, 5,871 took under 10 ms
+each (2 s together). Another 865, about as many as the repair had changed
+by then, took 0.1 to 7.2 s each (median 0.88 s, 841 s in all). The slowest
+were bank drivers such as ``g_bank[7].u_bank/_1841_/Y`` at 7.2 s. At that rate the run would take
 well over an hour, so it was stopped.
 
 In a session that only reads the database, the router evidently starts

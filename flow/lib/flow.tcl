@@ -120,3 +120,29 @@ proc port_names {pattern {except {}}} {
     }
     return [lsort -dictionary $names]
 }
+
+# Cells of a floorplan region, by the name prefixes that it keeps
+proc region_cells {region} {
+    set prefixes [[odb::dbStringProperty_find $region prefixes] getValue]
+    set excluded [[odb::dbStringProperty_find $region excluded] getValue]
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [string map {\\ ""} [$inst getName]]
+        set member 0
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                set member 1
+            }
+        }
+        foreach prefix $excluded {
+            if {[string first $prefix $name] == 0} {
+                set member 0
+            }
+        }
+        if {$member} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}

@@ -13,14 +13,17 @@ set macro_height 683.1
 # default is the floorplan that the flow builds.
 set variant [expr {[info exists env(FLOORPLAN_VARIANT)] ? $env(FLOORPLAN_VARIANT) : "routable"}]
 set variants {
-    routable {edge_channel 40.13 register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none    fences {}}
-    routed  {edge_channel 40.13 register_channel 100.96 rows utilization hitbuf_column 0 halo {1.38 1.36} mouth_guard 0  bank_regions none  fences {}}
-    flow    {edge_channel 33.23 register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions none    fences {}}
-    fenced  {edge_channel 33.23 register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions sized   fences {refine input}}
+    banked   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions mouth bus_pin_span 60  pin_distance 1}
+    channels {edge_channels {19.43 60.83} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions split bus_pin_span 60  pin_distance 1}
+    routable {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
+    routed   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {1.38 1.36} mouth_guard 0  bank_regions none  bus_pin_span 160 pin_distance 2}
+    flow     {edge_channels {33.23 33.23} register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
+    fenced   {edge_channels {33.23 33.23} register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions sized bus_pin_span 160 pin_distance 2 fences {refine input}}
 }
 if {![dict exists $variants $variant]} {
     error "unknown floorplan variant $variant"
 }
+set fences {}
 dict with variants $variant {}
 puts "floorplan: variant $variant"
 
@@ -29,7 +32,8 @@ puts "floorplan: variant $variant"
 # column to its east and the far-end address wires, and at 38.86 um the
 # global route spilled across the macros beside them.
 set bank_channel 59.56
-set channel_widths [list $edge_channel $bank_channel $bank_channel $register_channel $bank_channel $edge_channel]
+lassign $edge_channels west_channel east_channel
+set channel_widths [list $west_channel $bank_channel $bank_channel $register_channel $bank_channel $east_channel]
 
 set column_x {}
 set x 0.0
@@ -166,9 +170,11 @@ set test_pins [concat clk ahb_clk rst_n ahb_resetn test_mode [port_names {scan_*
 
 set_io_pin_constraint -pin_names $hit_pins -region "left:[expr {$central_bottom + 10}]-[expr {$central_top - 10}]"
 set_io_pin_constraint -pin_names $result_pins -region "right:[expr {$central_bottom + 10}]-[expr {$central_top - 10}]"
-set_io_pin_constraint -pin_names $bus_pins -region "top:[expr {$register_middle - 160}]-[expr {$register_middle + 160}]"
+set_io_pin_constraint -pin_names $bus_pins -region "top:[expr {$register_middle - $bus_pin_span}]-[expr {$register_middle + $bus_pin_span}]"
 set_io_pin_constraint -pin_names $test_pins -region "bottom:[expr {$register_left + 5}]-[expr {$register_right - 5}]"
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -corner_avoidance 0
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_distance -corner_avoidance 0
+# The placement stage places the pins again at the same spacing.
+odb::dbDoubleProperty_create [ord::get_db_block] pin_distance $pin_distance
 
 # Placement densities
 # Where the ECOs add logic (the crossbar at the centre of the banks, every
@@ -183,13 +189,15 @@ proc density_region {box density} {
 density_region [list [expr {$banks_middle - 170}] $central_bottom [expr {$banks_middle + 170}] $central_top] $eco_density
 density_region [list 0 $central_bottom 260 $central_top] $eco_density
 density_region [list $register_left $central_top $register_right $core_top] $eco_density
-foreach index {1 2 4 5} {
-    lassign [channel_span $index] left right
+if {$bank_regions ne "split"} {
+    foreach index {1 2 4 5} {
+        lassign [channel_span $index] left right
+        density_region [list $left $core_bottom $right $central_bottom] $eco_density
+        density_region [list $left $central_top $right $core_top] $eco_density
+    }
+    lassign [channel_span 3] left right
     density_region [list $left $core_bottom $right $central_bottom] $eco_density
-    density_region [list $left $central_top $right $core_top] $eco_density
 }
-lassign [channel_span 3] left right
-density_region [list $left $core_bottom $right $central_bottom] $eco_density
 
 # Bank regions
 # Each bank's logic stays in the channel beside its macro's write pins, so
@@ -201,27 +209,18 @@ proc um_box {x1 y1 x2 y2} {
     return [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
 }
 
-proc unit_region {name prefixes boxes} {
+# A unit's region keeps the name prefixes of its cells rather than a
+# group, since the scan swap below replaces every flop.
+proc unit_region {name prefixes boxes {excluded {}}} {
     global block
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     foreach box $boxes {
         odb::dbBox_create $region {*}[um_box {*}$box]
     }
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set name [string map {\\ ""} [$inst getName]]
-        foreach prefix $prefixes {
-            if {[string first $prefix $name] == 0} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
-    }
-    puts [format "floorplan: region %s holds %d cells" [$region getName] $count]
+    odb::dbStringProperty_create $region prefixes $prefixes
+    odb::dbStringProperty_create $region excluded $excluded
+    puts [format "floorplan: region %s holds %d cells" $name [llength [region_cells $region]]]
 }
 
 proc unit_area {prefix} {
@@ -250,6 +249,23 @@ foreach inst $macro_instances {
     # holds the bank at the placement density, and leaves the rest of the
     # channel to other units.
     set length $macro_height
+    if {$bank_regions eq "mouth"} {
+        # A mouth region lies in the central channel across the mouth of
+        # the channel beside din0, 260 um wide and deep enough for the bank
+        # at 62%.
+        set area [unit_area "g_bank\[$index\].u_bank/"]
+        set middle [expr {min(($left + $right) / 2, $die_width - 130)}]
+        set left [expr {$middle - 130}]
+        set right [expr {$middle + 130}]
+        set depth [expr {$area / 0.62 / ($right - $left)}]
+        if {$row eq "north"} {
+            set box [list $left [expr {$central_top - $depth}] $right $central_top]
+        } else {
+            set box [list $left $central_bottom $right [expr {$central_bottom + $depth}]]
+        }
+        unit_region bank$index [list "g_bank\[$index\].u_bank/"] [list $box] [list "g_bank\[$index\].u_bank/u_sram/"]
+        continue
+    }
     if {$bank_regions eq "sized"} {
         set area [unit_area "g_bank\[$index\].u_bank/"]
         set length [expr {min($macro_height, 1.2 * $area / $place_density / ($right - $left))}]
@@ -259,7 +275,11 @@ foreach inst $macro_instances {
     } else {
         set box [list $left [expr {$central_bottom - $length}] $right $central_bottom]
     }
-    unit_region bank$index [list "g_bank\[$index\].u_bank/"] [list $box]
+    # The split regions hold the bank's logic beside din0 and leave its
+    # macro wrapper free, whose read flops the placement stage moves to
+    # the dout1 pins on the other side of the macro.
+    set excluded [expr {$bank_regions eq "split" ? [list "g_bank\[$index\].u_bank/u_sram/"] : {}}]
+    unit_region bank$index [list "g_bank\[$index\].u_bank/"] [list $box] $excluded
 }
 
 # Unit regions of the fenced variant

@@ -1,0 +1,99 @@
+# Repair on the routed database: electrical, setup and hold repair on
+# extracted parasitics, then incremental routing of what changed, and fill
+source [file join [file dirname [info script]] ophelia setup.tcl]
+source [file join [file dirname [info script]] lib flow.tcl]
+
+read_timing_libraries
+read_db $env(STAGE_INPUT)
+set_dont_use $dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set ::clock_tree_built 1
+read_constraints
+set_wire_models
+set report_dir $env(REPORT_DIR)
+set spef_dir [file join [file dirname $env(STAGE_OUTPUT)] repair]
+file mkdir $report_dir $spef_dir
+
+# Extracted parasitics, one rule set a corner
+foreach corner $corners {
+    define_process_corner -ext_model_index 0 $corner_rules($corner)
+    extract_parasitics -ext_model_file $corner_rules($corner)
+    write_spef [file join $spef_dir $corner.spef]
+}
+foreach corner $corners {
+    read_spef -corner $corner [file join $spef_dir $corner.spef]
+}
+puts "route repair: before, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Cells as they stand
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# repair_design warns that it estimates the nets it changes (EST-0027);
+# they are extracted again at sign-off.
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# Legalization with the unchanged cells held
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route repair: [dict size $changed] nets to route again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc [file join $report_dir repair_drc.rpt] \
+    -droute_end_iter $route_passes -verbose 1
+
+# Antennas on the rerouted nets
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+    detailed_route -output_drc [file join $report_dir repair_drc.rpt] \
+        -droute_end_iter $route_passes -verbose 1
+    incr round
+}
+check_antennas -report_file [file join $report_dir repair_antenna.rpt]
+
+# Fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+save_stage $env(STAGE_OUTPUT)

@@ -1,0 +1,167 @@
+=====================================
+Bank placement and the north-row cross
+=====================================
+
+The tile-aligned floorplan (commit ``f83ec89``) still overflowed by 3,971 at
+early global routing, and 3,549 of it lay over the macros. We looked at the
+guides over each macro and at where the placer had put each unit, then
+tried two ways of holding each bank's logic at its own macro.
+
+Cause
+=====
+
+A probe routed the clock-tree database of that flow (``global_route
+-allow_congestion`` at the stage's reserves, 4 threads) and sorted the
+congestion markers by the macro or channel under them. The result was the
+same 3,971 as before, and it lies on three macros of the north-west:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Under
+     - Overflow
+     - Nets in its markers, most first
+   * - bank 1 (north)
+     - 1,776
+     - bank 1 (654), clock nets (299), bank 0 (269), ``ahb_addr`` (240)
+   * - bank 0 (north)
+     - 782
+     - bank 0 (528), clock nets (71)
+   * - hit buffer 0
+     - 694
+     - bank 0 (340), clock nets (101)
+   * - vertical channels
+     - 350
+     - register file (474), banks 0, 7, 1 and 5
+   * - the seven other macros
+     - 5 to 75 each
+     -
+
+The placement explains it. Medians of the cells' positions (um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - x
+     - y
+     - Its macro (x)
+   * - bank 0
+     - 1,799
+     - 1,193
+     - 1,083
+     - 516 to 933
+   * - bank 1
+     - 1,857
+     - 1,449
+     - 1,132
+     - 992 to 1,409
+   * - bank 2
+     - 1,811
+     - 2,022
+     - 1,066
+     - 1,510 to 1,926
+   * - refinement
+     - 18,539
+     - 608
+     - 955
+     -
+
+The refinement fills the west half of the central channel beside the hit
+buffers, so bank 0's logic lies 260 um east of its own macro, under bank 1.
+The router then takes its wires to bank 0's ``din0`` pins diagonally across
+bank 1, whose met1 and met2 are fully blocked, rather than round through the
+congested mouth. Bank 1's read flops sit west of bank 1 beside ``dout1`` and
+its logic east of it in the register channel, and their wires cut across the
+macro too. The AHB pins spread 160 um each side of the register channel's
+middle, over banks 1 and 2, and their wires cross the top of bank 1 from
+the pins to the channel.
+
+Attempt: banks in the vertical channels
+========================================
+
+Variant ``channels`` of the floorplan puts each bank's logic in the channel
+beside its ``din0`` pins (51 um wide after the halo, 683 um long, 61% full),
+the read flops beside ``dout1``, and the AHB pins within 60 um of the
+register channel's middle. The east edge channel grows to 60.8 um and the
+west one shrinks to 19.4, so the die stays as it was.
+
+The placer's own regions fail here. Every bank region is given 180,819 um2
+of fixed area, more than its own area, and the regions' overflow never
+falls::
+
+    [INFO GPL-0015] Region area:                 35029.368 um^2
+    [INFO GPL-0017] Fixed instances area:       180819.670 um^2
+    [INFO GPL-0019] Utilization:                    -7.116 %
+          280 |   1.2356 |  2.798482e+06 |  +13.04% |  1.01e-05 |  (bank0)
+
+That is the same failure as in the fenced attempt at the specified outline
+(run record *Floorplan attempts at the specified outline*). The placement
+stage therefore reads the regions as lists and removes them, spreads each
+bank's cells over its box in the order that the first placement pass gave
+them, and holds them there while everything else is placed again.
+
+The banks then lay where intended, but the early global route was far worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Before (usage, overflow)
+     - Banks in channels
+   * - met1
+     - 54.2%, 1,868
+     - 75.4%, 36,991
+   * - met2
+     - 60.9%, 1,451
+     - 79.8%, 59,854
+   * - met3
+     - 37.1%, 359
+     - 49.6%, 7,118
+   * - met4
+     - 24.6%, 293
+     - 35.6%, 3,850
+   * - total
+     - 47.6%, 3,971
+     - 64.5%, 107,813
+
+Demand rose by 35% (789,338 against 584,423 tiles). Spread over 683 um of
+channel, a bank's own nets grow long, and its inputs from the crossbar and
+outputs to the peak unit run up and down the channel that should carry the
+pins' wires. We stopped the run after the router's 40 extra iterations.
+
+Attempt: banks at their channels' mouths
+=========================================
+
+Variant ``banked`` keeps the routable floorplan's channels and puts each
+bank's logic in a box of the central channel, 260 um wide, centred on the
+mouth of the channel beside its ``din0`` pins and deep enough for the bank
+at 62%. The read flops move to the ``dout1`` pins on the macro's other side,
+and the AHB pins stay within 60 um of the register channel's middle.
+
+It failed in legalization. The read words now run from the west edge of
+each macro round its corner to the box, 32 long nets a macro, and the
+repair after placement buffered them with 7,028 buffers on only 1,319 nets,
+many of them inside the full bank boxes. The legalizer could not place
+them within its displacement limit::
+
+    [INFO RSZ-0038] Inserted 7028 buffers in 1319 nets.
+    [INFO DPL-0035]  g_bank\[5\].u_bank/wire42248
+    [ERROR DPL-0036] Detailed placement failed.
+
+Result
+======
+
+Neither attempt beats the free placement, so the flow keeps the
+``routable`` floorplan, and both stay as variants of the floorplan script
+for the record. The free placement's global route ends with 4,231 overflow
+after 40 congestion iterations (47.4% of the tracks used), which the
+closure run takes into detailed routing (run record *Closure run*). The
+placement stage keeps the spreading of region cells and the moves of read
+flops for floorplans that have bank regions; the routable floorplan has
+none.
+
+Not tried for lack of time: holding only bank 0's logic at its own mouth,
+which carries most of the crossing, while the other banks stay free, and
+a box sized at the placement density rather than 62%.
