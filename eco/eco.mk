@@ -70,3 +70,36 @@ endef
 
 $(eval $(call eco_revision,eco1,$(ECO1_PATCHES)))
 $(eval $(call eco_revision,eco2,$(ECO2_PATCHES)))
+
+# Physical ECOs
+# Each ECO starts from the previous revision's final database and writes
+# its own final database, netlist, DEF and parasitics, then its GDS.
+ECO_THREADS := 4
+$(eval $(call stage_hash,eco1,$(FLOW_BUILD)/6_final.odb eco/eco.tcl eco/eco1/netlist.tcl $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,eco2,build/ophelia_eco1/6_final.odb eco/eco.tcl eco/eco2/netlist.tcl $(FLOW_LIBRARY),))
+
+.PHONY: eco1 eco2 eco-frozen
+
+define eco_physical
+build/ophelia_$(1)/6_final.odb: $(FLOW_HASHES)/$(1)
+	@mkdir -p build/ophelia_$(1)
+	ECO_START=$(2) ECO_NETLIST=eco/$(1)/netlist.tcl ECO_OUTPUT=build/ophelia_$(1) FLOW_THREADS=$(ECO_THREADS) \
+	    $$(OPENROAD) -no_init -no_splash -exit -log build/ophelia_$(1)/eco.log eco/eco.tcl
+
+build/ophelia_$(1)/6_final.gds: build/ophelia_$(1)/6_final.odb
+	$$(MAKE) --no-print-directory gds GDS_DEF=build/ophelia_$(1)/6_final.def GDS_FILE=$$@
+
+$(1): build/ophelia_$(1)/6_final.gds
+endef
+
+$(eval $(call eco_physical,eco1,$(FLOW_BUILD)/6_final.odb))
+$(eval $(call eco_physical,eco2,build/ophelia_eco1/6_final.odb))
+
+# Clock wires, supply wires and macros of each ECO against its start
+eco-frozen: build/ophelia_eco1/6_final.odb build/ophelia_eco2/6_final.odb
+	status=0; \
+	PHYS_START=$(FLOW_BUILD)/6_final.odb PHYS_DB=build/ophelia_eco1/6_final.odb \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/phys/eco_frozen.tcl || status=1; \
+	PHYS_START=build/ophelia_eco1/6_final.odb PHYS_DB=build/ophelia_eco2/6_final.odb \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/phys/eco_frozen.tcl || status=1; \
+	exit $$status

@@ -12,6 +12,12 @@ FLOW_LIBRARY := flow/ophelia/setup.tcl $(wildcard flow/lib/*.tcl)
 PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
+# Thread counts
+# A stage repeats exactly only at the thread count that it ran at, so each
+# stage's count is pinned here.
+PLACE_THREADS := 4
+GRT_THREADS := 8
+ROUTE_THREADS := 12
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
 SRAM_FLOW_LEF := build/flow/$(SRAM).lef
@@ -71,7 +77,7 @@ floorplan: $(FLOW_BUILD)/2_floorplan.odb
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_HASHES)/floorplan
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/1_synth.v STAGE_OUTPUT=$@ \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl
+	    FLOW_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/2_floorplan.log flow/floorplan.tcl
 
 # Placement, scan chains and repair
 place: $(FLOW_BUILD)/3_place.odb
@@ -79,7 +85,7 @@ place: $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/3_place.odb: $(FLOW_HASHES)/place
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/2_floorplan.odb STAGE_OUTPUT=$@ \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/3_place.log flow/place.tcl
+	    FLOW_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/3_place.log flow/place.tcl
 
 # Clock trees and repair on them
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -87,7 +93,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_HASHES)/cts
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/3_place.odb STAGE_OUTPUT=$@ \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
+	    FLOW_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/4_cts.log flow/cts.tcl
 
 # Global routing
 grt: $(FLOW_BUILD)/5_1_grt.odb
@@ -95,7 +101,7 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_HASHES)/grt
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/4_cts.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_1_grt.log flow/global_route.tcl
+	    FLOW_THREADS=$(GRT_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_1_grt.log flow/global_route.tcl
 
 # Detailed routing, antennas and fill
 route: $(FLOW_BUILD)/5_route.odb
@@ -103,7 +109,7 @@ route: $(FLOW_BUILD)/5_route.odb
 $(FLOW_BUILD)/5_route.odb: $(FLOW_HASHES)/route
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/5_1_grt.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_route.log flow/route.tcl
+	    FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_route.log flow/route.tcl
 
 # Repair on extracted parasitics, incremental routing and fill
 route-repair: $(FLOW_BUILD)/5_3_repair.odb
@@ -111,7 +117,7 @@ route-repair: $(FLOW_BUILD)/5_3_repair.odb
 $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_HASHES)/route-repair
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_3_repair.log flow/route_repair.tcl
+	    FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_3_repair.log flow/route_repair.tcl
 
 # Final database, DEF, netlist and parasitics
 finish: $(FLOW_BUILD)/6_final.odb
@@ -119,7 +125,7 @@ finish: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/6_final.odb: $(FLOW_HASHES)/finish
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/5_3_repair.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
+	    FLOW_THREADS=$(GRT_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # Picture of the final layout
 picture: $(FLOW_REPORTS)/final_layout.png
@@ -135,7 +141,7 @@ route-early: $(FLOW_REPORTS)/overflow.rpt
 $(FLOW_REPORTS)/overflow.rpt: $(FLOW_HASHES)/route-early
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	STAGE_INPUT=$(FLOW_BUILD)/3_place.odb REPORT_DIR=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/4_route_early.log flow/route_early.tcl
+	    FLOW_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/4_route_early.log flow/route_early.tcl
 	sed -n '/Final congestion report/,/^Total/p' $(FLOW_LOGS)/4_route_early.log > $@
 
 # Timing by unit and the layout picture
@@ -144,7 +150,7 @@ flow-report: $(FLOW_REPORTS)/timing_units.rpt
 $(FLOW_REPORTS)/timing_units.rpt: $(FLOW_HASHES)/report
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	STAGE_INPUT=$(FLOW_BUILD)/3_place.odb REPORT_DIR=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_report.log flow/report.tcl
+	    FLOW_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_report.log flow/report.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/3_place.odb

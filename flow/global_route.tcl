@@ -46,11 +46,10 @@ puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 report_worst_slack -max
 report_worst_slack -min
 
-# Antennas on the routed guides
-# Diodes placed now cost no extra detailed route. The margin covers the
-# step from guides to wires.
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Antennas are repaired after detailed routing. On the guides, the repair
+# placed 2,663 diodes and then spent over 20 minutes rerouting them in the
+# router's congestion loop, as repair_design does on a route that ends
+# with overflow.
 
 save_stage $env(STAGE_OUTPUT)
 
