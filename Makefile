@@ -45,11 +45,14 @@ early: $(FLOW_BUILD)/3_place.odb
 # Physical figures that sign-off does not report
 # The slow corner's SPEF of the database is read when it exists, else the
 # clock report estimates parasitics from placement.
+# REVISION names the report folders, so that each revision keeps its own.
+REVISION ?= base
 PHYS_SYNTH ?= $(FLOW_BUILD)/1_synth.v
 PHYS_DB ?= $(FLOW_BUILD)/6_final.odb
 PHYS_SPEF ?= $(firstword $(wildcard $(basename $(PHYS_DB))_slow.spef $(basename $(PHYS_DB)).spef))
-PHYS_RUN = set -o pipefail; mkdir -p build/phys; PHYS_SYNTH=$(PHYS_SYNTH) PHYS_DB=$(PHYS_DB) PHYS_SPEF=$(PHYS_SPEF) PHYS_REPORTS=build/phys \
-    $(OPENROAD) -no_init -no_splash -exit scripts/phys/$(1).tcl 2>&1 | tee build/phys/$(1).rpt
+PHYS_REPORTS := build/phys/$(REVISION)
+PHYS_RUN = set -o pipefail; mkdir -p $(PHYS_REPORTS); PHYS_SYNTH=$(PHYS_SYNTH) PHYS_DB=$(PHYS_DB) PHYS_SPEF=$(PHYS_SPEF) PHYS_REPORTS=$(PHYS_REPORTS) \
+    $(OPENROAD) -no_init -no_splash -exit scripts/phys/$(1).tcl 2>&1 | tee $(PHYS_REPORTS)/$(1).rpt
 
 .PHONY: utilization cell-count clock-skew channel-census
 
@@ -72,22 +75,36 @@ GATE_NETLIST ?= $(FLOW_BUILD)/6_final.v
 
 .PHONY: scan-sim xcheck
 
+# ID's value names the revision that xcheck expects.
+XCHECK_ID ?= 4F520102
+
 scan-sim:
-	$(PYTHON) scripts/gate_level/scan_sim.py --netlist $(GATE_NETLIST) --build build/scan/shift
+	$(PYTHON) scripts/gate_level/scan_sim.py --netlist $(GATE_NETLIST) --build build/scan/$(REVISION)/shift
 
 xcheck:
-	$(PYTHON) scripts/gate_level/xcheck.py --netlist $(GATE_NETLIST) --build build/scan/xcheck
+	$(PYTHON) scripts/gate_level/xcheck.py --netlist $(GATE_NETLIST) --build build/scan/$(REVISION)/xcheck --id $(XCHECK_ID)
 
 # Full sign-off
-# Every stage to GDS, then the sign-off run, recorded, and the project's own
-# scripts. A failing script does not stop the others.
+# Every stage to GDS and both ECOs, then the sign-off run of each revision,
+# recorded, and the project's own scripts on each revision. A failing run or
+# script does not stop the others.
 SIGNOFF_RECORD ?= --record
-PROJECT_CHECKS := scan-sim xcheck utilization cell-count clock-skew
+PROJECT_CHECKS := scan-sim xcheck utilization cell-count clock-skew check-floorplan
+ECO1_CHECKS := REVISION=eco1 XCHECK_ID=4F520202 GATE_NETLIST=build/ophelia_eco1/6_final.v \
+    PHYS_SYNTH=build/eco1/1_synth.v PHYS_DB=build/ophelia_eco1/6_final.odb CHECK_DB=build/ophelia_eco1/6_final.odb
+ECO2_CHECKS := REVISION=eco2 XCHECK_ID=4F520302 GATE_NETLIST=build/ophelia_eco2/6_final.v \
+    PHYS_SYNTH=build/eco2/1_synth.v PHYS_DB=build/ophelia_eco2/6_final.odb CHECK_DB=build/ophelia_eco2/6_final.odb
 
 signoff: $(GDS_FILE)
 	status=0; \
 	signoff run signoff/ophelia.toml -j $(JOBS) $(SIGNOFF_RECORD) --out build/signoff/full || status=1; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_BUILD)/6_final.odb || status=1; done; \
+	$(MAKE) --no-print-directory eco1-src eco1-synth eco1 eco2-src eco2-synth eco2 || status=1; \
+	signoff run signoff/ophelia_eco1.toml -j $(JOBS) $(SIGNOFF_RECORD) --out build/signoff/eco1 || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO1_CHECKS) || status=1; done; \
+	signoff run signoff/ophelia_eco2.toml -j $(JOBS) $(SIGNOFF_RECORD) --out build/signoff/eco2 || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check $(ECO2_CHECKS) || status=1; done; \
+	$(MAKE) --no-print-directory eco-frozen || status=1; \
 	exit $$status
 
 # Continuous integration

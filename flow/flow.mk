@@ -153,7 +153,9 @@ $(FLOW_REPORTS)/timing_units.rpt: $(FLOW_HASHES)/report
 	    FLOW_THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_report.log flow/report.tcl
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_BUILD)/3_place.odb
-	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+CHECK_DB ?= $(FLOW_BUILD)/3_place.odb
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 include flow/gds/gds.mk

@@ -92,7 +92,10 @@ def main():
     parser.add_argument("--build", default="build/scan/xcheck")
     parser.add_argument("--fault", choices=["reset"], help="run on a copy in which ahb_readyout's flop has no reset")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--id", default="4F520102", help="the ID register's value in hex, which names the revision")
     arguments = parser.parse_args()
+    if not re.fullmatch(r"[0-9A-Fa-f]{8}", arguments.id):
+        fail(f"--id {arguments.id} is not eight hex digits")
 
     root = os.environ.get("PDK_ROOT")
     if not root:
@@ -135,7 +138,7 @@ def main():
     image = os.path.join(arguments.build, "xcheck.vvp")
     command = [
         "iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-I", arguments.build,
-        "-s", "xcheck_tb", "-o", image,
+        "-s", "xcheck_tb", f"-Pxcheck_tb.ID_VALUE=32'h{arguments.id}", "-o", image,
         os.path.join(HERE, "xcheck_tb.sv"),
         os.path.join(models, "primitives.v"), os.path.join(models, "sky130_fd_sc_hd.v"),
         sram_path, simulation_netlist,

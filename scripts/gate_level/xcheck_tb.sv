@@ -14,7 +14,7 @@ module xcheck_tb;
   localparam int RESULT_LIMIT = 4000;
   localparam int AHB_LIMIT = 64;
   localparam int REPORT_LIMIT = 10;
-  localparam logic [31:0] ID_VALUE = 32'h4F52_0102;
+  parameter logic [31:0] ID_VALUE = 32'h4F52_0102;
 
   logic        clk = 1'b0;
   logic        ahb_clk = 1'b0;

@@ -4,7 +4,7 @@ These three reports cover the plan's floorplan, size and clock figures that
 sign-off does not measure. Each runs in OpenROAD on one thread, prints its
 figures and a PASS or FAIL line for every target, and exits non-zero on a
 miss or when it cannot read an input. The output is also kept in
-`build/phys/NAME.rpt`.
+`build/phys/REVISION/NAME.rpt` (REVISION is base unless given).
 
 | Target | Figures | Passes when |
 |---|---|---|
@@ -110,3 +110,12 @@ make clock-skew PHYS_DB=build/ophelia/3_place.odb
 touch -d 2000-01-01 build/phys/bad/stale.spef
 make clock-skew PHYS_DB=build/ophelia/3_place.odb PHYS_SPEF=build/phys/bad/stale.spef
 ```
+
+## ECO frozen wires
+
+`eco_frozen.tcl` compares an ECO's database (`PHYS_DB`) with its start
+database (`PHYS_START`): the wires of every clock net, except the leaves
+that gained new flops, the clock-tree cells' placements, every supply shape
+and the macro placements. `make eco-frozen` runs it for both ECOs. It
+fails on a copy with an added clock wire, with one clock-wire point moved,
+with a VGND shape deleted, and with a macro moved by one row.
