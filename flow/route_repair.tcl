@@ -28,6 +28,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The incremental routes stop as the routing stage's do.
+set route_passes 8
+set antenna_rounds 1
+
 # Cells as they stand
 set block [ord::get_db_block]
 set before [dict create]
@@ -84,7 +88,7 @@ detailed_route -output_drc [file join $report_dir repair_drc.rpt] \
 
 # Antennas on the rerouted nets
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+while {[check_antennas] > 0 && $round < $antenna_rounds} {
     repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
     detailed_route -output_drc [file join $report_dir repair_drc.rpt] \
         -droute_end_iter $route_passes -verbose 1

@@ -105,11 +105,6 @@ set supply_layer met5
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
-# Detailed routing
-# The router stops after this many passes, and the violations that it
-# leaves are the stage's figure.
-set route_passes 24
-
 # Physical cells
 set antenna_diode sky130_fd_sc_hd__diode_2
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
