@@ -1,0 +1,97 @@
+===========
+Closure run
+===========
+
+The closure run takes the routable floorplan (run record *Bank placement
+and the north-row cross*) through global routing with repair, detailed
+routing, repair on the routed database and the finish stage. Its stages ran
+at the thread counts that ``flow/flow.mk`` pins: four for floorplan,
+placement and the clock tree, eight for global routing, twelve for detailed
+routing and the repair stage.
+
+Placement and clock tree
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold (ns)
+     - Note
+   * - placement
+     - +0.12
+     - +0.08
+     - 62,503 nets, repair after placement
+   * - clock tree
+     - -1.53
+     - +0.10
+     - clk setup skew 2.69 ns, ahb_clk 0.60 ns (placement parasitics)
+
+The -1.53 ns after the tree is a path that only the flow's constraints
+time: with ``test_mode`` left free for scan, ``ahb_resetn`` reaches
+``u_ahb/u_bus_state.stage[0]`` through the reset bypass, under the 10 ns
+bound of the crossings with an 8 ns input delay. Sign-off's modes hold
+``test_mode`` and do not time it.
+
+On placement parasitics the clock pins of ``clk`` arrive between 2.84 and
+3.88 ns, and the clock gates' own pins between 1.54 and 3.46 ns (one
+session of ``report`` on the tree's database). The gated branches are
+balanced to about 0.5 ns of the free ones, and the tree itself spreads by
+about 1 ns over the die. That is well outside the 0.4 ns that the project's
+skew check allows, and no change to the tree was made in this run.
+
+Global routing
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - met1
+     - 54.0%
+     - 2,163
+   * - met2
+     - 60.6%
+     - 1,576
+   * - met3
+     - 37.3%
+     - 260
+   * - met4
+     - 24.5%
+     - 232
+   * - total
+     - 47.4%
+     - 4,231
+
+The two passes of electrical repair on the routed wires (run record
+*Electrical repair on global-route parasitics*) took 8 minutes and left
+3,778 slew and 88 capacitance violations. Setup went from -5.94 to -4.11 ns
+and hold from -0.35 to -0.52 ns. The worst path is bank 3's
+read-modify-write, from the forwarding select to ``din0``::
+
+    Startpoint: g_bank[3].u_bank/use_older$_DFF_P_
+    Endpoint: g_bank[3].u_bank/u_sram/u_macro
+         1    0.01    0.43    1.14    8.32 v g_bank[3].u_bank/_1128_/Y (sky130_fd_sc_hd__a222oi_1)
+         1    0.01    0.09    0.50    8.81 v g_bank[3].u_bank/wire27026/X (sky130_fd_sc_hd__dlymetal6s2s_1)
+       ... 19 dlymetal6s2s_1 and 13 clkbuf_2 on one wire ...
+                                     -4.04   slack (VIOLATED)
+
+The selected word crosses the die from the forwarding select to the adder
+on a chain of 32 repeaters, about 8.7 ns, and the repair chose delay cells
+(``dlymetal6s2s_1``) as repeaters there. The bank's logic is spread between
+its macro's two sides, which is the cause that the bank-placement attempts
+set out to remove.
+
+Antenna repair on the guides was tried once in this run and left out: after
+placing 2,663 diodes it spent over 20 minutes in the router's congestion
+loop, as ``repair_design`` does on a route that ends with overflow.
+
+Detailed routing
+================
+
+The first attempt at 24 passes took 7 minutes for the first pass (90,616
+violations) and 8.5 minutes for the second (63,963), so it was stopped and
+the stage now stops after eight passes and one antenna round.

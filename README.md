@@ -21,11 +21,11 @@ is flat timing of the whole layout.
 Layout figures come from commit `8a605da`: `make signoff` on it built the
 layout and ran the full sign-off, recorded in `runs/signoff.csv`, and the
 project's own checks. Since then the netlist changed (commit `fa54295`,
-netlist freeze) and the floorplan moved onto the routing-tile grid, and the
-flow of this revision has been run through the clock tree and an early
-global route only (commit `f83ec89`), so the routing, timing and layout
-rows below still describe the 8a605da layout. Rows marked *now* come from
-this revision's runs. Timing and power through the SRAMs rest on their
+netlist freeze) and the floorplan moved onto the routing-tile grid. Rows
+marked *now* come from the closure run of this revision (commit `09ab4de`,
+run record *Closure run*), which reached detailed routing; the routing,
+sign-off timing and layout rows without that mark still describe the
+8a605da layout. Timing and power through the SRAMs rest on their
 typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Where |
@@ -33,13 +33,13 @@ typical-only Liberty and are estimates.
 | Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -5.75 ns (232 endpoints, bank 7's read-modify-write path); +0.42 ns after the clock tree on placement parasitics | `signoff`, slack |
 | Hold at every corner | no negative slack | -1.58 ns at ss, -0.67 ns at ff (hit-buffer address into the SRAM, estimate) | `signoff`, slack |
 | End marker to result, 512 hits | at most 2,048 cycles | 1,755 cycles | bench `workload` |
-| Hit throughput | 64 / `LANES` cycles a hit, stalls included | *now* 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles | bench `workload` |
+| Hit throughput | 64 / `LANES` cycles a hit, stalls included | *now* 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles; ECO 1 and ECO 2: 30.4 and 32.295, 1.2% | bench `workload` of each revision |
 | Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | *now* 52,477 synthesized; 65,692 in the 8a605da database (13,483 repair buffers) against at most 57,724 | `make cell-count` |
 | Starting utilization | 44% | *now* 29.5% (synthesized cells over core less macros); three attempts at 44% overflowed or failed | `make utilization`, `runs/floorplan_attempts.rst` |
 | Outline | at most 4,030,000 um2, about 1.4:1 | *now* 2,442.6 x 1,864.6 um, 4,554,512 um2, 1.31:1 | `make utilization`, `runs/floorplan_attempts.rst` |
 | Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check in CI |
 | Signals on met1 to met4, power on met5 | | as specified | `signoff`, routing |
-| Global routing | no overflow | *now* 3,971 at early global routing, 48% of the tracks, 3,549 of it across macros (2,631 in 8a605da) | `runs/floorplan_attempts.rst` |
+| Global routing | no overflow | *now* 4,231 at global routing, 47% of the tracks, mostly across the north-west macros (2,631 in 8a605da) | `runs/closure.rst`, `runs/bank_placement.rst` |
 | Routing, DRC, LVS | clean | 8,024 router violations, 1,786 DRC markers, 213 shorts | `signoff` |
 | Antennas | clean | 1,052 nets over the rule | `signoff`, antenna |
 | Static IR drop | 3% per rail at 2 mW a macro | within the limit | `signoff`, ir |
@@ -74,10 +74,12 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): sign-off of the sources, bench, mutants and coverage, and beside it the flow through placement, the early sign-off and the floorplan check |
-| `make signoff` | every stage from a clean checkout to GDS, the full sign-off run recorded in `runs/signoff.csv`, then the project's own checks below (about three hours) |
-| `make synth floorplan place cts route finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
+| `make signoff` | every stage from a clean checkout to GDS and both ECOs, the sign-off run of each revision recorded in `runs/signoff.csv`, and the project's own checks below on each revision (several hours) |
+| `make synth floorplan place cts grt route route-repair finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
 | `make scan-sim`, `make xcheck` | shift through every scan chain, and the four-state reset simulation, on the routed netlist |
 | `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
+| `make route-repair` | repair on extracted parasitics of the routed database, incremental routing of the changed nets and fill (`5_3_repair.odb`) |
+| `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
 | `make handoff` | netlists, abstract LEF, Liberty for each corner, SPEF, SDCs and GDS in `build/handoff/` |
 | `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
 
@@ -100,32 +102,43 @@ Floorplan and Netlist freeze).
 ## Status
 
 The design is not signed off. The last full sign-off run is that of commit
-`8a605da`, the first pass to GDS. This revision closes the netlist
-(netlist freeze), tries the specified outline three times, and moves the
-routed outline onto the routing-tile grid, which removes the south-edge
-overflow of that run. It has not been routed in detail. The project's own
-checks (scan shift, four-state reset, utilization, cell count, clock skew,
-channel census) are each seen to fail on a bad input. The sign-off timing
-is flat timing of the whole layout, since the block has one level.
+`8a605da`, the first pass to GDS. The closure run of this revision (run
+record *Closure run*) takes the routable floorplan through global routing
+with repair and into detailed routing. The project's own checks (scan
+shift, four-state reset, utilization, cell count, clock skew, channel
+census, frozen ECO wires) are each seen to fail on a bad input. The
+sign-off timing is flat timing of the whole layout, since the block has
+one level.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Global routing still overflows (3,971 at early global routing), now
-  mostly on wires that the router takes across the north row of macros, for
-  a cause not yet found. Detailed routing, antenna repair, DRC and LVS have
-  not been run on this floorplan; the 8a605da layout's figures stand.
-- Timing and slew: the 8a605da layout had no repair on routed wires. Why
-  repair on global-route parasitics stalls is being measured.
-- Clocks: the tree builder leaves the gated branches unbalanced, so skew
-  and port skew fail.
+- Global routing overflows by 4,231 (47% of the tracks used). Most of it
+  lies on wires that the router takes across the north-west macros, because
+  the placer puts bank 0's logic under bank 1, 260 um from its own macro.
+  Two attempts at holding each bank at its own macro failed, one in its
+  vertical channel (107,813 overflow) and one at its channel's mouth
+  (legalization failed), run record *Bank placement and the north-row
+  cross*. Detailed routing therefore leaves violations, and DRC, LVS and
+  antennas stay open.
+- Timing: at global routing setup misses by 4.11 ns on bank 3's
+  read-modify-write path, whose selected word crosses the die on 32
+  repeaters, and hold by 0.52 ns. Repair on the routed database
+  (`make route-repair`) is scripted but has not yet run on this floorplan.
+- Clocks: the tree spreads by about 1 ns over the die and the gated
+  branches are not balanced to the free ones, so skew and port skew fail.
 - The specified outline (at most 4,030,000 um2, 44%) overflowed at early
   global routing by 128,807 to 152,630 in three attempts, so the block keeps
   the routed outline (29.5%, 1.31:1, inside the accepted 1.3 to 1.5 but short
   of the plan's 1.4).
-- The workload's slowest event takes 32.357 cycles a hit against 32,
-  because same-bin samples stall in the base revision.
-- The ECOs, the hand-off of both revisions and release 1.0 have not been
-  started.
+- The workload's slowest event takes 32.357 cycles a hit against 32 in the
+  base and 32.295 in ECO 1, since pairs in one word's other half or in
+  another word of one bank still stall.
+- ECO 1 and ECO 2 are specified, modelled and patched in RTL and bench, and
+  both revisions pass their twelve bench runs in CI. Their netlist changes
+  pass sign-off's rtl check and the gate-level bench on the clock-tree
+  database, but the physical ECOs (`make eco1`, `make eco2`) have not run
+  on a routed base database, so the ECO revisions are not signed off, and
+  the hand-off of both revisions and release 1.0 are not done.
 
 Closed in this revision: the netlist-to-RTL comparison (synthesis had
 merged register arrays into wider words, so flop names no longer matched),
