@@ -10,23 +10,26 @@ file mkdir $report_dir
 
 # Detailed routing
 # With the global route's overflow, each pass over the whole die took about
-# eight minutes, so the router stops after eight passes and one round of
-# antenna repair, and the violations that it leaves are the stage's figure.
+# eight minutes, so the router stops after eight passes, and the
+# violations that it leaves are the stage's figure.
 set route_passes 8
-set antenna_rounds 1
+set antenna_rounds 0
+set round 0
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
     -droute_end_iter $route_passes -save_guide_updates -verbose 1
 
 # Antennas
-# Diodes go on the nets that still break a rule after routing, and the
-# router then mends the changed nets. Long nets can break a rule again
-# once rerouted, so this can repeat.
-set round 0
-while {[check_antennas] > 0 && $round < $antenna_rounds} {
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+# Diode repair needs an incremental global route, which stops on this
+# floorplan's congested route (GRT-0232, "Routing congestion too high",
+# after 2,925 diodes for 1,024 violations in the closure run), and the
+# detailed route was lost with it. So this stage saves the route first
+# and only reports antennas while the global route overflows.
+save_stage $env(STAGE_OUTPUT)
+check_antennas -report_file [file join $report_dir antenna.rpt]
+while {$antenna_rounds > 0 && [check_antennas] > 0 && $round < $antenna_rounds} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
     detailed_route -output_drc [file join $report_dir route_drc.rpt] \
         -droute_end_iter $route_passes -verbose 1
     incr round
+    save_stage $env(STAGE_OUTPUT)
 }
-check_antennas -report_file [file join $report_dir antenna.rpt]
-save_stage $env(STAGE_OUTPUT)

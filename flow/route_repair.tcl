@@ -28,9 +28,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The incremental routes stop as the routing stage's do.
+# The incremental routes stop as the routing stage's do, and antennas are
+# only reported while the global route overflows (see the routing stage).
 set route_passes 8
-set antenna_rounds 1
+set antenna_rounds 0
 
 # Cells as they stand
 set block [ord::get_db_block]
@@ -88,8 +89,8 @@ detailed_route -output_drc [file join $report_dir repair_drc.rpt] \
 
 # Antennas on the rerouted nets
 set round 0
-while {[check_antennas] > 0 && $round < $antenna_rounds} {
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+while {$antenna_rounds > 0 && [check_antennas] > 0 && $round < $antenna_rounds} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
     detailed_route -output_drc [file join $report_dir repair_drc.rpt] \
         -droute_end_iter $route_passes -verbose 1
     incr round

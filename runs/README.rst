@@ -190,6 +190,33 @@ extracted ones, except the last row, which is sign-off's.
      -
      - die 4,554,512 um2
      - ``floorplan_attempts.rst``
+   * - banks in their vertical channels (variant ``channels``)
+     - global route
+     -
+     -
+     -
+     - 107,813
+     -
+     - die 4,554,512 um2
+     - ``bank_placement.rst``
+   * - banks at their channels' mouths (variant ``banked``)
+     - placement (failed, DPL-0036)
+     -
+     -
+     -
+     -
+     -
+     - 7,028 buffers on 1,319 nets
+     - ``bank_placement.rst``
+   * - closure run, routable floorplan (commit ``09ab4de``), after repair
+     - global route
+     - -4.11
+     -
+     - -0.52
+     - 4,231
+     -
+     - die 4,554,512 um2
+     - ``closure.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

@@ -39,7 +39,29 @@ On placement parasitics the clock pins of ``clk`` arrive between 2.84 and
 session of ``report`` on the tree's database). The gated branches are
 balanced to about 0.5 ns of the free ones, and the tree itself spreads by
 about 1 ns over the die. That is well outside the 0.4 ns that the project's
-skew check allows, and no change to the tree was made in this run.
+skew check allows. Three settings of the tree builder were tried on the
+placed database (one thread each, arrivals on placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Flop and macro clock pins of ``clk`` (ns)
+     - 5% to 95%
+   * - the flow's (clusters of 20 within 60 um)
+     - 2.85 to 3.89
+     - 3.17 to 3.74
+   * - ``-balance_levels``
+     - 2.85 to 3.89
+     - the same
+   * - ``-sink_clustering_levels 3``
+     - 2.85 to 3.89
+     - 3.17 to 3.74
+   * - ``-distance_between_buffers 100``
+     - 4.79 to 6.11
+     - 5.15 to 5.81
+
+None narrows the spread, so the tree stays as it is in this run.
 
 Global routing
 ==============
@@ -94,4 +116,40 @@ Detailed routing
 
 The first attempt at 24 passes took 7 minutes for the first pass (90,616
 violations) and 8.5 minutes for the second (63,963), so it was stopped and
-the stage now stops after eight passes and one antenna round.
+the stage was set to eight passes and one antenna round. The eight passes
+took 62 minutes at twelve threads and converged as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations
+     - 90,616
+     - 63,963
+     - 61,238
+     - 18,440
+     - 9,402
+     - 6,172
+     - 5,592
+     - 5,185
+
+Then the antenna round failed and took the route with it. The check found
+913 nets (1,009 pins) over the rule, the repair placed 2,925 diodes, and
+its incremental global route stopped on the congested route::
+
+    [INFO ANT-0002] Found 913 net violations.
+    [INFO GRT-0015] Inserted 2925 diodes.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage had not saved the route before the repair, so the run was lost.
+It now saves the route first and only reports antennas while the global
+route overflows, and the repair stage does the same. The route was started
+again with that change.
