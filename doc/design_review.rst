@@ -286,5 +286,44 @@ their ``+test`` argument.
        land in the same bin stall the hit.
      - moderate
      - Open in the base revision, which keeps the stall. ECO 1 merges such
-       samples.
-     - bench ``workload`` (``FIGURE max_cycles_per_hit``)
+       samples, and its slowest event then takes 32.295 cycles a hit, since
+       pairs in another half or word of one bank still stall. Open.
+     - bench ``workload`` (``FIGURE max_cycles_per_hit``) of each revision
+   * - 34
+     - On the tile-aligned floorplan the global route still overflowed by
+       about 4,000, nine tenths of it over the north-west macros. The placer
+       puts bank 0's logic under bank 1, 260 um east of its own macro,
+       beside a refinement that fills the west half, and the router crosses
+       bank 1 and the hit buffer on their fully blocked met1 and met2.
+     - serious
+     - Two attempts to hold each bank at its macro, in its vertical channel
+       and at the channel's mouth, made it worse or failed to legalize. Open.
+     - run records *Bank placement and the north-row cross* and *Closure
+       run*
+   * - 35
+     - The placer's own regions give every bank region 180,819 um2 of fixed
+       area (GPL-0019, utilization -7%), and their overflow never falls.
+     - moderate
+     - The placement stage reads the regions as lists, spreads each
+       region's cells over its box by the order of a first pass and holds
+       them while the rest is placed.
+     - run record *Bank placement and the north-row cross*
+   * - 36
+     - Diode repair after detailed routing needs an incremental global
+       route, which stops on a route with overflow (GRT-0232), and the
+       unsaved detailed route was lost with it.
+     - moderate
+     - The routing and repair stages save the route first and only report
+       antennas while the global route overflows. Antenna repair stays open
+       with the overflow.
+     - run record *Closure run*
+   * - 37
+     - The same-bin merge and the charge clip are asked for as ECOs on the
+       routed database, which must move at most 300 cells.
+     - moderate
+     - The netlist changes are written by hand in front of existing
+       registers' inputs and remove nothing: 39 cells for ECO 1, 156 with 12
+       flops for ECO 2. They pass the rtl check and the gate-level bench on
+       the clock-tree database, with one cell moved.
+     - sign-off ``rtl`` and ``gatesim`` of each ECO configuration on the
+       rehearsal databases; ECO benches in CI
