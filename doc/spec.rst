@@ -682,7 +682,7 @@ at two lanes, 164 of 61,792 lane cycles hold a same-bin pair, so the model
 gives 748 stall cycles for ECO 1 against 912 for the base. The bench's
 ``workload`` run measures the following (runs of ``signoff/ophelia.toml``,
 ``ophelia_eco1.toml`` and ``ophelia_eco2.toml`` with ``--only design,bench``,
-on commit ``f73f563`` with the ECO patches applied to the copies).
+on commit ``f188240``).
 
 .. list-table::
    :header-rows: 1
