@@ -79,10 +79,12 @@ GATE_NETLIST ?= $(FLOW_BUILD)/6_final.v
 XCHECK_ID ?= 4F520102
 
 scan-sim:
-	$(PYTHON) scripts/gate_level/scan_sim.py --netlist $(GATE_NETLIST) --build build/scan/$(REVISION)/shift
+	set -o pipefail; mkdir -p build/scan/$(REVISION); \
+	$(PYTHON) scripts/gate_level/scan_sim.py --netlist $(GATE_NETLIST) --build build/scan/$(REVISION)/shift 2>&1 | tee build/scan/$(REVISION)/scan_sim.rpt
 
 xcheck:
-	$(PYTHON) scripts/gate_level/xcheck.py --netlist $(GATE_NETLIST) --build build/scan/$(REVISION)/xcheck --id $(XCHECK_ID)
+	set -o pipefail; mkdir -p build/scan/$(REVISION); \
+	$(PYTHON) scripts/gate_level/xcheck.py --netlist $(GATE_NETLIST) --build build/scan/$(REVISION)/xcheck --id $(XCHECK_ID) 2>&1 | tee build/scan/$(REVISION)/xcheck.rpt
 
 # Full sign-off
 # Every stage to GDS and both ECOs, then the sign-off run of each revision,

@@ -80,7 +80,7 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 | `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
 | `make route-repair` | repair on extracted parasitics of the routed database, incremental routing of the changed nets and fill (`5_3_repair.odb`) |
 | `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
-| `make handoff` | netlists, abstract LEF, Liberty for each corner, SPEF, SDCs and GDS in `build/handoff/` |
+| `make handoff`, `make handoff-check` | for the base and ECO 2 revisions, in `build/handoff/base/` and `build/handoff/eco2/`: GDS, abstract LEF, Liberty at ss, tt and ff, the synthesized and final netlists, SPEF at each corner, the SDC of each mode and the reports; the check holds every view to its database |
 | `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
 
 `build/` is a scratch folder and may be a link to a cache.
