@@ -217,6 +217,15 @@ extracted ones, except the last row, which is sign-off's.
      -
      - die 4,554,512 um2
      - ``closure.rst``
+   * - closure run, detailed route and partial sign-off (commit ``1a5d7cc``)
+     - detailed route, finish without repair
+     - -3.58
+     -
+     - -0.88
+     - 4,231
+     - 5,143 router violations, 913 antenna nets
+     - 3,634,788 um2 with macros (82%)
+     - ``closure.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

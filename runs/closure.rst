@@ -152,4 +152,69 @@ its incremental global route stopped on the congested route::
 The stage had not saved the route before the repair, so the run was lost.
 It now saves the route first and only reports antennas while the global
 route overflows, and the repair stage does the same. The route was started
-again with that change.
+again with that change at commit ``1a5d7cc`` and ended with 5,185
+violations after the eighth pass, as before, in 51 minutes. The sixth
+pass left 7,130 violations against 6,172 in the first run, so the router
+did not repeat itself exactly at twelve threads on a machine that was also
+running CI.
+
+Finish and sign-off of the routed database
+==========================================
+
+For lack of time the repair stage was not run. The finish stage's script
+(``flow/finish.tcl``) ran by hand on the detailed route into
+``build/ophelia_final``, so the database has no fill, and the GDS was
+streamed from its DEF. Sign-off then ran on it with ``--only
+routing,antenna,parasitics,slack,electrical,clocks,size`` (``-D
+build=build/ophelia_final``); DRC, LVS, the drop, the bench on the final
+netlist and the equivalence checks were not run, and the run is not in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This run
+     - Run of commit ``8a605da``
+   * - router violations
+     - 5,143 (964 met4 spacing, 1,253 met1 shorts, 919 met2 shorts, 365 shorts between nets)
+     - 8,024
+   * - antennas
+     - 913 nets (worst ``ahb_addr[10]`` on met2, ratio 910 against 400)
+     - 1,052 nets
+   * - setup at ss
+     - -3.58 ns, 94 endpoints (bank 3's read-modify-write)
+     - -5.75 ns, 232 endpoints
+   * - setup at tt
+     - -1.03 ns, 1 endpoint (bank 6's ``dout1[4]`` into its read flop)
+     -
+   * - hold
+     - -0.65 ns at ss in func (bank 5's read address), -0.88 ns in shift at ss (``u_ahb/request_toggle`` into its synchronizer)
+     - -1.58 ns at ss
+   * - removal in shift
+     - -0.08 ns at tt, -0.07 ns at ff, from ``rst_n``
+     - -0.38 ns
+   * - slew at ss
+     - 3,958 pins over 0.5 ns (worst an SRAM address pin, 7.30 ns)
+     - 16,117 pins
+   * - capacitance at ss
+     - 74 pins (worst an SRAM ``dout1``, 717 fF)
+     - 313 pins
+   * - port skew at ss
+     - clk 1.05 ns against 0.5, ahb_clk 1.59 ns against 0.6
+     - 2.27 and 0.66 ns
+   * - clock-pin slew at tt
+     - 2,364 ps on 128 of 8,179 pins (``u_ahb/ahb_rdata[29]``)
+     - 1,046 ps on 48 pins
+   * - wire length
+     - 4.23 m
+     -
+
+The overflow at the north-west macros shows in the router's own lines: the
+shorts cluster on ``ahb_addr`` and the nets of banks 0 and 1 over bank 1's
+macro (``ahb_addr[10] and inst:g_bank[1].u_bank/u_sram/u_macro at 1285.010
+1825.050 um``), and the met4 spacing markers lie along the top strip
+beside the supply straps.
+
+.. image:: closure/layout.png
+   :width: 600

@@ -14,7 +14,7 @@ map banks), clocked at 75 MHz at ss_100C_1v60, with an AHB-Lite register port
 on the 50 MHz fabric clock. The block has one level, so its sign-off timing
 is flat timing of the whole layout.
 
-![Routed design: ten macros in five columns, the central channel between the rows](runs/route/layout.png)
+![Routed design of the closure run: ten macros in five columns, the central channel between the rows](runs/closure/layout.png)
 
 ## Targets and results
 
@@ -22,16 +22,17 @@ Layout figures come from commit `8a605da`: `make signoff` on it built the
 layout and ran the full sign-off, recorded in `runs/signoff.csv`, and the
 project's own checks. Since then the netlist changed (commit `fa54295`,
 netlist freeze) and the floorplan moved onto the routing-tile grid. Rows
-marked *now* come from the closure run of this revision (commit `09ab4de`,
-run record *Closure run*), which reached detailed routing; the routing,
-sign-off timing and layout rows without that mark still describe the
-8a605da layout. Timing and power through the SRAMs rest on their
+marked *now* come from the closure run of this revision (commits `09ab4de`
+to `1a5d7cc`, run record *Closure run*): its detailed route was finished
+without the repair stage and judged by a partial sign-off run (routing,
+antenna, parasitics, slack, electrical, clocks, size); rows without that
+mark still describe the 8a605da layout. Timing and power through the SRAMs rest on their
 typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -5.75 ns (232 endpoints, bank 7's read-modify-write path); +0.42 ns after the clock tree on placement parasitics | `signoff`, slack |
-| Hold at every corner | no negative slack | -1.58 ns at ss, -0.67 ns at ff (hit-buffer address into the SRAM, estimate) | `signoff`, slack |
+| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | *now* WNS -3.58 ns (94 endpoints, bank 3's read-modify-write), -1.03 ns at tt, before the repair stage (8a605da: -5.75 ns) | `signoff`, slack, `runs/closure.rst` |
+| Hold at every corner | no negative slack | *now* -0.65 ns at ss in func, -0.88 ns in shift, -0.28 ns at ff (estimates where an SRAM is on the path) | `signoff`, slack, `runs/closure.rst` |
 | End marker to result, 512 hits | at most 2,048 cycles | 1,755 cycles | bench `workload` |
 | Hit throughput | 64 / `LANES` cycles a hit, stalls included | *now* 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles; ECO 1 and ECO 2: 30.4 and 32.295, 1.2% | bench `workload` of each revision |
 | Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | *now* 52,477 synthesized; 65,692 in the 8a605da database (13,483 repair buffers) against at most 57,724 | `make cell-count` |
@@ -40,8 +41,8 @@ typical-only Liberty and are estimates.
 | Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check in CI |
 | Signals on met1 to met4, power on met5 | | as specified | `signoff`, routing |
 | Global routing | no overflow | *now* 4,231 at global routing, 47% of the tracks, mostly across the north-west macros (2,631 in 8a605da) | `runs/closure.rst`, `runs/bank_placement.rst` |
-| Routing, DRC, LVS | clean | 8,024 router violations, 1,786 DRC markers, 213 shorts | `signoff` |
-| Antennas | clean | 1,052 nets over the rule | `signoff`, antenna |
+| Routing, DRC, LVS | clean | *now* 5,143 router violations; DRC and LVS not run on this layout (8a605da: 8,024, 1,786 DRC markers, 213 shorts) | `signoff`, routing, `runs/closure.rst` |
+| Antennas | clean | *now* 913 nets over the rule, repair blocked by the congested route (8a605da: 1,052) | `signoff`, antenna |
 | Static IR drop | 3% per rail at 2 mW a macro | within the limit | `signoff`, ir |
 | Power | | 84.0 mW (estimate) | `signoff`, power |
 | Bench on RTL and on the final netlist | every run passes | 12 of 12 on both | `signoff`, bench and gatesim |
@@ -50,7 +51,7 @@ typical-only Liberty and are estimates.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff`, mutants |
 | Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` |
 | No unknown control output after reset | | passes, 24,368 checks | `make xcheck` |
-| Clock skew | within the port budgets | `clk` 4.84 ns over all sinks, port skew 2.27 ns against 0.5 ns | `make clock-skew`, `signoff`, clocks |
+| Clock skew | within the port budgets | *now* port skew at ss: clk 1.05 ns against 0.5 ns, ahb_clk 1.59 ns against 0.6 ns; clock-pin slew 2,364 ps at tt; `clk` 4.84 ns over all sinks in 8a605da | `make clock-skew`, `signoff`, clocks |
 
 ## Documents
 
@@ -103,8 +104,10 @@ Floorplan and Netlist freeze).
 
 The design is not signed off. The last full sign-off run is that of commit
 `8a605da`, the first pass to GDS. The closure run of this revision (run
-record *Closure run*) takes the routable floorplan through global routing
-with repair and into detailed routing. The project's own checks (scan
+record *Closure run*) took the routable floorplan through global routing
+with repair and eight detailed-routing passes (5,143 violations left), and
+a partial sign-off run judged its finished database without the repair
+stage. DRC, LVS, drop and the full sign-off were not run on it. The project's own checks (scan
 shift, four-state reset, utilization, cell count, clock skew, channel
 census, frozen ECO wires) are each seen to fail on a bad input. The
 sign-off timing is flat timing of the whole layout, since the block has
@@ -120,10 +123,15 @@ Open, each listed in `signoff/pending` with its figure:
   (legalization failed), run record *Bank placement and the north-row
   cross*. Detailed routing therefore leaves violations, and DRC, LVS and
   antennas stay open.
-- Timing: at global routing setup misses by 4.11 ns on bank 3's
-  read-modify-write path, whose selected word crosses the die on 32
-  repeaters, and hold by 0.52 ns. Repair on the routed database
-  (`make route-repair`) is scripted but has not yet run on this floorplan.
+- Timing: on extracted parasitics setup misses by 3.58 ns at ss on bank
+  3's read-modify-write path, whose selected word crosses the die on 32
+  repeaters, and hold by up to 0.88 ns; 3,958 pins break the slew limit.
+  Repair on the routed database (`make route-repair`) is scripted but has
+  not yet run on this floorplan. Antenna repair is blocked by the
+  congested global route (913 nets over the rule).
+- The GDS outline: the row-end cells' n-well reaches 0.19 um past the die
+  on the west and east edges, since the rows run to the die's edge (seen by
+  the hand-off check on a stand-in database).
 - Clocks: the tree spreads by about 1 ns over the die and the gated
   branches are not balanced to the free ones, so skew and port skew fail.
 - The specified outline (at most 4,030,000 um2, 44%) overflowed at early
