@@ -41,7 +41,7 @@ $(eval $(call stage_hash,place,$(FLOW_BUILD)/2_floorplan.odb flow/place.tcl cons
 $(eval $(call stage_hash,cts,$(FLOW_BUILD)/3_place.odb flow/cts.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,grt,$(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_LIBRARY),))
-$(eval $(call stage_hash,route-repair,$(FLOW_BUILD)/5_route.odb flow/route_repair.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,route-repair,$(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/route_repair.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_3_repair.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl flow/ophelia/routing.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constraints/func.sdc $(FLOW_LIBRARY),))
@@ -116,7 +116,9 @@ route-repair: $(FLOW_BUILD)/5_3_repair.odb
 
 $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_HASHES)/route-repair
 	@mkdir -p $(FLOW_LOGS)
-	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb SPEF_DIR=$(FLOW_BUILD)/repair \
+	    FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_2_extract.log flow/extract.tcl
+	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) SPEF_DIR=$(FLOW_BUILD)/repair \
 	    FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_3_repair.log flow/route_repair.tcl
 
 # Final database, DEF, netlist and parasitics

@@ -11,17 +11,14 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_models
 set report_dir $env(REPORT_DIR)
-set spef_dir [file join [file dirname $env(STAGE_OUTPUT)] repair]
-file mkdir $report_dir $spef_dir
+file mkdir $report_dir
 
-# Extracted parasitics, one rule set a corner
+# Extracted parasitics, written by flow/extract.tcl in a session of its own
+# In this session extraction would drop the router's patches, and the
+# detailed router then stops on the mangled wires (DRT-1010,
+# "Unsupported non-orthogonal wire", on 107 wires in the closure run).
 foreach corner $corners {
-    define_process_corner -ext_model_index 0 $corner_rules($corner)
-    extract_parasitics -ext_model_file $corner_rules($corner)
-    write_spef [file join $spef_dir $corner.spef]
-}
-foreach corner $corners {
-    read_spef -corner $corner [file join $spef_dir $corner.spef]
+    read_spef -corner $corner [file join $env(SPEF_DIR) $corner.spef]
 }
 puts "route repair: before, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 report_worst_slack -max
@@ -33,11 +30,26 @@ report_tns
 set route_passes 8
 set antenna_rounds 0
 
-# Cells as they stand
+# Cells and nets as they stand
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 
 # Repair
@@ -74,6 +86,15 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set changed [$net getName] $net
         }
+    }
+}
+# Clones, split loads and pin swaps move pins between nets of cells that
+# stay as they were, so a net also counts as changed when its pins differ.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name $net
     }
 }
 dict for {name net} $changed {

@@ -218,3 +218,30 @@ beside the supply straps.
 
 .. image:: closure/layout.png
    :width: 600
+
+Repair stage on the detailed route
+==================================
+
+The repair stage (``make route-repair``, commit ``155d9f7``) then ran on
+the detailed route. On its own extracted parasitics it found 3,952 slew and
+74 capacitance violations, setup at -4.47 ns (TNS -867 ns) and hold at
+-0.65 ns under the flow's constraints. Setup repair brought the violating
+endpoints from 712 to 247 (TNS -856 to -143 ns, 246 cells resized, 48
+cloned, 21 pin swaps), but not the worst one, the flow-only reset bypass
+path at -4.56 ns. Hold repair met every endpoint (+0.05 ns) with 140
+buffers. After legalization 2,535 nets were to be routed again, and the
+detailed router stopped at once::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2227.55, 887.57) end=(2229.39, 888.25), layer met1 on net g_lane\[0\].u_lane/u_cordic/stage_vector\...
+    Error: route_repair.tcl, 88 DRT-1010
+
+It named 107 such wires, on nets whose cells the repair had not touched.
+Clones, split loads and pin swaps move pins between nets of unchanged
+cells, which the script did not count as changed, so we first made it
+destroy the wires of every net whose pins differ as well (2,567 nets). The
+router stopped in the same way on 106 wires. The wires are mangled before
+the repair: the stage extracted parasitics in its own session, and
+extraction drops the router's patches from the database's wires, which the
+finish stage already avoids by writing its database first. Extraction
+now runs in a session of its own (``flow/extract.tcl``), and the repair
+reads its SPEF files.
