@@ -245,3 +245,17 @@ extraction drops the router's patches from the database's wires, which the
 finish stage already avoids by writing its database first. Extraction
 now runs in a session of its own (``flow/extract.tcl``), and the repair
 reads its SPEF files.
+
+With extraction apart, the same repair ran again (2,567 nets to route)
+and the incremental detailed route started cleanly, reaching 9,314
+violations at 30% of its first pass. Ten minutes in it stopped on a pin it
+could not reach::
+
+    [ERROR DRT-1231] Pin g_bank\[0\].u_bank/u_sram/u_macro/clk0 does not have access point
+    Error: route_repair.tcl, 109 DRT-1231
+
+That pin's net (bank 0's write clock, behind its clock gate) was not among
+the changed nets. The known cure is to destroy that net's wires as well and
+route again; the stage does not do that yet, and the session ended before
+another run, so ``5_3_repair.odb`` has not been written and the finish
+stage of the flow has not run on this floorplan.

@@ -126,9 +126,12 @@ Open, each listed in `signoff/pending` with its figure:
 - Timing: on extracted parasitics setup misses by 3.58 ns at ss on bank
   3's read-modify-write path, whose selected word crosses the die on 32
   repeaters, and hold by up to 0.88 ns; 3,958 pins break the slew limit.
-  Repair on the routed database (`make route-repair`) is scripted but has
-  not yet run on this floorplan. Antenna repair is blocked by the
-  congested global route (913 nets over the rule).
+  The repair stage on the routed database (`make route-repair`) brought
+  the setup endpoints of the flow's constraints from 712 to 247 and met
+  hold with 140 buffers, but its incremental detailed route stopped on a
+  macro clock pin without an access point (DRT-1231), so it has not yet
+  written a database. Antenna repair is blocked by the congested global
+  route (913 nets over the rule).
 - The GDS outline: the row-end cells' n-well reaches 0.19 um past the die
   on the west and east edges, since the rows run to the die's edge (seen by
   the hand-off check on a stand-in database).
