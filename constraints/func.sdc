@@ -69,6 +69,18 @@ if {[info exists ::scan_free] && $::scan_free} {
     set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 }
 
+# With test_mode free, ahb_resetn also reaches the core-side synchronizer
+# of the bus reset (u_ahb/u_bus_state) through the bus reset
+# synchronizer's test bypass, a port-to-clk path under the 10 ns crossing
+# bound that leaves 2 ns after the bus inputs' 8 ns. The path exists only
+# with test_mode at 1: sign-off's functional mode holds test_mode at 0,
+# where ahb_resetn reaches only ahb_clk flops, and its shift mode times
+# the bypass. It dominated the flow's setup repair (-4.56 ns after the
+# repair stage of the closure run), so the flow drops its setup check.
+if {[info exists ::scan_free] && $::scan_free} {
+    set_false_path -setup -from [get_ports ahb_resetn] -to [get_clocks clk]
+}
+
 # Register port
 # ahb_resetn is timed as an AHB input, since it clears the address-phase
 # flops directly and must release with the bus clock.

@@ -8,6 +8,11 @@ set output_dir [file dirname $env(STAGE_OUTPUT)]
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir
 
+# Fill
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
 # Views
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

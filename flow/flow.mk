@@ -18,6 +18,7 @@ YOSYS ?= yosys
 PLACE_THREADS := 4
 GRT_THREADS := 8
 ROUTE_THREADS := 12
+REPAIR_THREADS := 10
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
 SRAM_FLOW_LEF := build/flow/$(SRAM).lef
@@ -117,9 +118,9 @@ route-repair: $(FLOW_BUILD)/5_3_repair.odb
 $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_HASHES)/route-repair
 	@mkdir -p $(FLOW_LOGS)
 	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb SPEF_DIR=$(FLOW_BUILD)/repair \
-	    FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_2_extract.log flow/extract.tcl
+	    FLOW_THREADS=$(REPAIR_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_2_extract.log flow/extract.tcl
 	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) SPEF_DIR=$(FLOW_BUILD)/repair \
-	    FLOW_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_3_repair.log flow/route_repair.tcl
+	    FLOW_THREADS=$(REPAIR_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_3_repair.log flow/route_repair.tcl
 
 # Final database, DEF, netlist and parasitics
 finish: $(FLOW_BUILD)/6_final.odb

@@ -22,7 +22,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # there while the rest is placed again.
 set block [ord::get_db_block]
 set bank_regions {}
+set region_names {}
 foreach region [$block getRegions] {
+    dict set region_names [$region getName] 1
     set box [lindex [$region getBoundaries] 0]
     set cells [region_cells $region]
     lappend bank_regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $cells
@@ -79,10 +81,19 @@ foreach {box cells} $bank_regions {
 
 # Read flops at the macros
 # Each bank's logic is placed beside its macro's din0 pins, so the placer
-# would pull the read flops across the macro to it. They go beside the
-# dout1 pins on the macro's west edge instead, and the word reaches the
-# logic flop to flop.
-foreach macro [expr {[llength $bank_regions] > 0 ? [instances_of $sram_master] : {}}] {
+# would pull the read flops across the macro to it. Where the floorplan
+# asks for it (read_flops_to_dout1), they go beside the dout1 pins on the
+# macro's west edge instead, and the word reaches the logic flop to flop.
+set read_flop_moves 0
+set read_flop_property [odb::dbIntProperty_find $block read_flops_to_dout1]
+if {$read_flop_property ne "NULL" && [$read_flop_property getValue]} {
+    foreach region [dict keys $region_names] {
+        if {[string match bank* $region]} {
+            set read_flop_moves 1
+        }
+    }
+}
+foreach macro [expr {$read_flop_moves ? [instances_of $sram_master] : {}}] {
     set macro_left [ord::dbu_to_microns [[$macro getBBox] xMin]]
     foreach iterm [$macro getITerms] {
         if {![string match {dout1*} [[$iterm getMTerm] getName]]} continue

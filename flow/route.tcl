@@ -8,6 +8,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir
 
+# Markers in the detailed router's DRC report
+# (kept here rather than in flow/lib, whose change would rerun every stage)
+proc drc_marker_count {path} {
+    if {![file readable $path]} {
+        error "no DRC report $path"
+    }
+    set file [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 # Detailed routing
 # With the global route's overflow, each pass over the whole die took about
 # eight minutes, so the router stops after eight passes, and the
@@ -17,6 +29,10 @@ set antenna_rounds 0
 set round 0
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
     -droute_end_iter $route_passes -save_guide_updates -verbose 1
+
+set markers [drc_marker_count [file join $report_dir route_drc.rpt]]
+odb::dbIntProperty_create [ord::get_db_block] route_markers $markers
+puts "route: $markers markers in the router's report"
 
 # Antennas
 # Diode repair needs an incremental global route, which stops on this
@@ -31,5 +47,7 @@ while {$antenna_rounds > 0 && [check_antennas] > 0 && $round < $antenna_rounds} 
     detailed_route -output_drc [file join $report_dir route_drc.rpt] \
         -droute_end_iter $route_passes -verbose 1
     incr round
+    set markers [drc_marker_count [file join $report_dir route_drc.rpt]]
+    [odb::dbIntProperty_find [ord::get_db_block] route_markers] setValue $markers
     save_stage $env(STAGE_OUTPUT)
 }

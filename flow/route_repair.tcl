@@ -1,5 +1,5 @@
 # Repair on the routed database: electrical, setup and hold repair on
-# extracted parasitics, then incremental routing of what changed, and fill
+# extracted parasitics, then incremental routing of what changed
 source [file join [file dirname [info script]] ophelia setup.tcl]
 source [file join [file dirname [info script]] lib flow.tcl]
 
@@ -12,6 +12,25 @@ read_constraints
 set_wire_models
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir
+
+# Markers in the detailed router's DRC report
+# (kept here rather than in flow/lib, whose change would rerun every stage)
+proc drc_marker_count {path} {
+    if {![file readable $path]} {
+        error "no DRC report $path"
+    }
+    set file [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# The route stage leaves its router's marker count in the database.
+set count_property [odb::dbIntProperty_find [ord::get_db_block] route_markers]
+if {$count_property eq "NULL"} {
+    error "route repair: the routed database carries no marker count (route_markers)"
+}
+set markers_before [$count_property getValue]
 
 # Extracted parasitics, written by flow/extract.tcl in a session of its own
 # In this session extraction would drop the router's patches, and the
@@ -105,21 +124,65 @@ dict for {name net} $changed {
 }
 puts "route repair: [dict size $changed] nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc [file join $report_dir repair_drc.rpt] \
-    -droute_end_iter $route_passes -verbose 1
+
+# The incremental route can stop on a pin that has no access point on a
+# net that the repair did not touch (DRT-1231, bank 0's write clock pin in
+# the closure run). The router names the pin only in its messages, so the
+# stage reads them, removes that net's wires as well and routes again.
+proc route_changed_nets {report_file passes} {
+    set block [ord::get_db_block]
+    for {set try 1} {$try <= 6} {incr try} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report_file -droute_end_iter $passes -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+        if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
+            error "route repair: detailed route failed: $message"
+        }
+        set cleared 0
+        foreach {word pin} [regexp -all -inline {Pin (\S+) does not have} [join $pins \n]] {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "route repair: no instance for pin $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                puts "route repair: pin $pin has no access point, wires of [$net getName] removed"
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        if {$cleared == 0} {
+            error "route repair: pins without access point whose nets have no wires left: $pins"
+        }
+    }
+    error "route repair: detailed route still stops on pins without access point after six tries"
+}
+route_changed_nets [file join $report_dir repair_drc.rpt] $route_passes
 
 # Antennas on the rerouted nets
 set round 0
 while {$antenna_rounds > 0 && [check_antennas] > 0 && $round < $antenna_rounds} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-    detailed_route -output_drc [file join $report_dir repair_drc.rpt] \
-        -droute_end_iter $route_passes -verbose 1
+    route_changed_nets [file join $report_dir repair_drc.rpt] $route_passes
     incr round
 }
 check_antennas -report_file [file join $report_dir repair_antenna.rpt]
 
-# Fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-save_stage $env(STAGE_OUTPUT)
+# The repaired route is kept only if it has no more markers than the route
+# that the stage started from. On the closure run's overflowing route the
+# repair's incremental route ended with 14,835 markers against 5,185
+# (run record *Closure run*), and the stage then hands on its input.
+set markers_after [drc_marker_count [file join $report_dir repair_drc.rpt]]
+if {$markers_after > $markers_before} {
+    puts "route repair: $markers_after markers after the repair against $markers_before before, the routed database goes on unrepaired"
+    file copy -force $env(STAGE_INPUT) $env(STAGE_OUTPUT)
+} else {
+    puts "route repair: $markers_after markers after the repair against $markers_before before"
+    [odb::dbIntProperty_find [ord::get_db_block] route_markers] setValue $markers_after
+    save_stage $env(STAGE_OUTPUT)
+}

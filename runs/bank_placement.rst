@@ -150,6 +150,52 @@ them within its displacement limit::
     [INFO DPL-0035]  g_bank\[5\].u_bank/wire42248
     [ERROR DPL-0036] Detailed placement failed.
 
+Attempt: the bus units under the bus pins
+==========================================
+
+Variant ``busside`` (commit of this record) keeps the routable floorplan
+and changes what the marker census blames on the register port: the AHB
+pins, spread 160 um each side of the register channel's middle over banks
+1 and 2, move to within 64 um of it at 1 um spacing, and the bridge, the
+register file and their reset synchronizers (2,007 cells at the floorplan)
+are held in the north part of the register channel, under the pins, at
+the ECO density. In the free placement the register file lay between x 384
+and 965 um, under the north-west macros, pulled by the units that read its
+configuration.
+
+Placement met timing (+0.13 ns) and the tree -0.07 ns, but the early global
+route was nine times worse than the free placement's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routable (usage, overflow)
+     - Bus units held
+   * - met1
+     - 54.2%, 1,868
+     - 69.4%, 20,682
+   * - met2
+     - 60.9%, 1,451
+     - 68.9%, 13,759
+   * - met3
+     - 37.1%, 359
+     - 42.6%, 1,391
+   * - met4
+     - 24.6%, 293
+     - 22.8%, 1,112
+   * - total
+     - 47.6%, 3,971
+     - 55.7%, 36,944
+
+The wire length rose from about 5.4 m to 6.4 m and the estimated slack
+fell to -12.39 ns: the register file's configuration words (``trial_cos``,
+``window_lo`` and the others) fan out to every lane, bank and the
+refinement, and from the register channel they cross the north macros
+and fill the register channel's top, where the markers now lie. The
+register file belongs beside its readers, and the variant stays as a
+record.
+
 Result
 ======
 

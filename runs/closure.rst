@@ -255,7 +255,46 @@ could not reach::
     Error: route_repair.tcl, 109 DRT-1231
 
 That pin's net (bank 0's write clock, behind its clock gate) was not among
-the changed nets. The known cure is to destroy that net's wires as well and
-route again; the stage does not do that yet, and the session ended before
-another run, so ``5_3_repair.odb`` has not been written and the finish
-stage of the flow has not run on this floorplan.
+the changed nets. The stage now catches the router's stop, reads the pins
+that it names from its messages, removes those nets' wires too and routes
+again.
+
+Run again so (10 threads, on the same detailed route and its SPEF files),
+the repair gave the same figures as before, 2,567 nets to route, and the
+same stop on bank 0's ``clk0``. With that clock net's wires removed the
+second route ran through its passes (the router's iterations 0 to 8),
+each about two minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations
+     - 38,408
+     - 22,454
+     - 21,218
+     - 16,953
+     - 15,813
+     - 15,487
+     - 15,230
+     - 15,013
+     - 14,835
+
+The repaired route ends with 14,835 violations against the 5,185 that the
+detailed route had before the repair, and 921 nets break an antenna rule.
+The repair resized 843 cells for slew, 246 for setup, cloned 48 and added
+171 buffers; with the unchanged cells held, the legalizer moved the
+resized and new cells into the crowded central channel, and their nets'
+new wires met the existing ones in the same overflowing tiles. On a route
+that overflows, the repair stage makes the route worse, so its database
+was not taken further. It waits for a route without overflow, where the
+repair is small.

@@ -16,6 +16,8 @@ set variants {
     banked   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions mouth bus_pin_span 60  pin_distance 1}
     channels {edge_channels {19.43 60.83} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions split bus_pin_span 60  pin_distance 1}
     routable {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
+    bank0    {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions mouth bus_pin_span 160 pin_distance 2 mouth_banks {0} mouth_density 0.60 read_flops 0}
+    busside  {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 64  pin_distance 1 bus_region 1}
     routed   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {1.38 1.36} mouth_guard 0  bank_regions none  bus_pin_span 160 pin_distance 2}
     flow     {edge_channels {33.23 33.23} register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
     fenced   {edge_channels {33.23 33.23} register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions sized bus_pin_span 160 pin_distance 2 fences {refine input}}
@@ -24,6 +26,10 @@ if {![dict exists $variants $variant]} {
     error "unknown floorplan variant $variant"
 }
 set fences {}
+set bus_region 0
+set mouth_banks {0 1 2 3 4 5 6 7}
+set mouth_density 0.62
+set read_flops 1
 dict with variants $variant {}
 puts "floorplan: variant $variant"
 
@@ -96,9 +102,13 @@ set die_height [expr {round(($core_top + 20.4) * 1000) / 1000.0}]
 puts [format "floorplan: cell area %.0f um2, %d rows, central channel %.1f um, die %.1f x %.1f um" \
     $cell_area $row_count [expr {$north_macro_y - $south_macro_y - $macro_height}] $die_width $die_height]
 
+# The core stands one site in from the die's west and east edges: the
+# cells' n-well reaches 0.19 um past their outline, and with rows to the
+# die's edge the row-end cells' n-well lay outside the die in the GDS.
+set core_inset 0.46
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 $core_bottom $die_width $core_top]
+    -core_area [list $core_inset $core_bottom [expr {$die_width - $core_inset}] $core_top]
 
 # Macros
 # Every macro is turned so that port 0's short side faces the central
@@ -252,12 +262,13 @@ foreach inst $macro_instances {
     if {$bank_regions eq "mouth"} {
         # A mouth region lies in the central channel across the mouth of
         # the channel beside din0, 260 um wide and deep enough for the bank
-        # at 62%.
+        # at the mouth density. Only the banks in mouth_banks get one.
+        if {$index ni $mouth_banks} continue
         set area [unit_area "g_bank\[$index\].u_bank/"]
         set middle [expr {min(($left + $right) / 2, $die_width - 130)}]
         set left [expr {$middle - 130}]
         set right [expr {$middle + 130}]
-        set depth [expr {$area / 0.62 / ($right - $left)}]
+        set depth [expr {$area / $mouth_density / ($right - $left)}]
         if {$row eq "north"} {
             set box [list $left [expr {$central_top - $depth}] $right $central_top]
         } else {
@@ -298,6 +309,31 @@ foreach unit $fences {
         set box [list 0 $central_bottom $width $central_top]
     }
     unit_region $unit [list "u_$unit/"] [list $box]
+}
+
+# The placement stage moves each bank's read flops to its dout1 pins when
+# the floorplan asks for it.
+odb::dbIntProperty_create $block read_flops_to_dout1 $read_flops
+
+# Bus region
+# In the free placement the register file's cells lie between x 384 and
+# 965 um under the north-west macros, pulled by the units that read it,
+# while the bus pins and the bridge are at the register channel's north
+# mouth, so the AHB address and data wires cross banks 0 and 1 (240 of the
+# bank 1 macro's overflowing nets are ahb_addr). The bus variant holds the
+# bridge, the register file and their reset synchronizers in the north part
+# of the register channel, under the bus pins, at the ECO density.
+if {$bus_region} {
+    lassign [channel_span 3] left right
+    set left [expr {$left + [lindex $halo 0]}]
+    set right [expr {$right - [lindex $halo 0]}]
+    set bus_units {u_regs/ u_ahb/ u_bus_reset/ u_core_reset/}
+    set area 0.0
+    foreach prefix $bus_units {
+        set area [expr {$area + [unit_area $prefix]}]
+    }
+    set length [expr {min($macro_height, $area / $eco_density / ($right - $left))}]
+    unit_region bus $bus_units [list [list $left $central_top $right [expr {$central_top + $length}]]]
 }
 
 # Channel mouths
