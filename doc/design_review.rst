@@ -327,3 +327,63 @@ their ``+test`` argument.
        the clock-tree database, with one cell moved.
      - sign-off ``rtl`` and ``gatesim`` of each ECO configuration on the
        rehearsal databases; ECO benches in CI
+   * - 38
+     - The repair stage's incremental detailed route stopped on a macro
+       clock pin without an access point (DRT-1231, bank 0's ``clk0``), on
+       a net that the repair had not changed.
+     - moderate
+     - The stage reads the pins that the router names, removes their nets'
+       wires and routes again. On the closure run's database the second
+       route completed.
+     - run record *Closure run*, repair stage
+   * - 39
+     - On the overflowing route, the repair stage's incremental route ended
+       with 14,835 markers against the 5,185 that it started from: the
+       legalizer put 1,100 resized and new cells into the crowded central
+       channel.
+     - serious
+     - The stage keeps its repaired route only if it has no more markers
+       than the route it started from, and otherwise hands on its input;
+       fill moved to the finish stage. The repair itself waits for a route
+       without overflow. Open.
+     - run record *Closure run*, repair stage
+   * - 40
+     - The rows ran to the die's west and east edges, so the row-end
+       cells' n-well reached 0.19 um past the die in the GDS.
+     - moderate
+     - The core stands one site (0.46 um) in from both edges; the
+       floorplan check passes on the new floorplan.
+     - ``make check-floorplan`` on a placed database of the new floorplan
+   * - 41
+     - In the flow's session, where ``test_mode`` is left free, the path
+       from ``ahb_resetn`` through the bus reset synchronizer's test bypass
+       to the core-side synchronizer had 2 ns after the 8 ns input delay
+       and stood at -4.56 ns, ahead of every functional path in the
+       repair's order.
+     - moderate
+     - The flow's constraints drop that path's setup check only while
+       ``test_mode`` is free, with the reason written in the SDC;
+       sign-off's modes are unchanged (functional mode holds ``test_mode``
+       at 0, where the path does not exist, and shift mode times it). The
+       next tree stage, on another floorplan attempt, ended at -0.07 ns
+       against the closure run's -1.53 ns, which that path set.
+     - the clock-tree stage of the ``busside`` floorplan attempt
+   * - 42
+     - The floorplan check, which ``make signoff`` runs on each revision's
+       final database, required every signal net to be unrouted and
+       counted fill as cell area, so it could only fail there (68,213
+       items on the closure run's final database).
+     - moderate
+     - On a final database it requires every net with a driver and a load
+       to have wires and leaves fill out; on the placed database that CI
+       checks it is unchanged. It passes on the closure run's final
+       database and fails on a placed one read as routed.
+     - ``make check-floorplan`` on both databases, run record *Closure run*
+   * - 43
+     - The planted fault ``request_sync_two_stages`` built its netlist into
+       ``build/ophelia`` whatever folder the run read, so a run on another
+       build folder judged the unchanged layout and missed the fault.
+     - moderate
+     - The fault builds into the run's own ``$build``; it is caught on the
+       closure run's database.
+     - sign-off ``faults`` on ``build/ophelia_routable``

@@ -122,7 +122,8 @@ foreach inst [$block getInsts] {
             incr macro_overlaps
         }
     }
-    if {[$master getType] ne "CORE_WELLTAP"} {
+    # Fill (CORE_SPACER, on the final databases) is not logic.
+    if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
@@ -150,7 +151,7 @@ proc region_utilization {x0 y0 x1 y1} {
         }
     }
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
         set box [$inst getBBox]
         set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
         set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
@@ -253,12 +254,20 @@ foreach net_name [list $power_net $ground_net] {
     }
     expect {$feeds >= 4} "$net_name has $feeds feed points"
 }
+# Signal wires: none on a placed database; on a routed one (CHECK_ROUTED=1,
+# the final databases of make signoff) every net with a driver and a load
+# has its wires.
+set routed_expected [expr {[info exists env(CHECK_ROUTED)] && $env(CHECK_ROUTED)}]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    foreach wire [list [$net getWire]] {
-        if {$wire eq "NULL"} continue
+    set wired [expr {[$net getWire] ne "NULL"}]
+    if {$routed_expected} {
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins >= 2} {
+            expect {$wired} "signal net [$net getName] has no wires on the routed database"
+        }
+    } elseif {$wired} {
         expect 0 "signal net [$net getName] is routed at the floorplan check"
-        break
     }
 }
 

@@ -60,6 +60,61 @@ foreach {box cells} $bank_regions {
     }
 }
 puts "place: [expr {[llength $bank_regions] / 2}] bank regions spread"
+
+# Read flops at the channel mouths
+# The read word leaves each bank's macro on its west edge (dout1) and is
+# added on its east edge (din0). With the read flops at the dout1 pins, the
+# words crossed the macro horizontally, where met1 and met3 have no
+# capacity: in the early global route of the free placement, 2,377 of the
+# nets in the markers over the north macros of columns 1 and 2 were bank
+# 0's, 1,929 of them read-word nets of its SRAM wrapper. Where the
+# floorplan asks for it (read_flops_to_dout1 = 2), each bank's read flops
+# are held at the central channel's edge below the mouth of the channel
+# beside dout1, so the pin wires run down that channel on the vertical
+# layers and the words then run along the central channel.
+set mouth_flops {}
+set read_flop_property [odb::dbIntProperty_find $block read_flops_to_dout1]
+if {$read_flop_property ne "NULL" && [$read_flop_property getValue] == 2} {
+    foreach macro [instances_of $sram_master] {
+        if {![string match *g_bank* [$macro getName]]} continue
+        set box [$macro getBBox]
+        set x [expr {[$box xMin] - [ord::microns_to_dbu 30]}]
+        if {[$macro getOrient] eq "R90"} {
+            set y [expr {[$box yMin] - [ord::microns_to_dbu 12]}]
+        } else {
+            set y [expr {[$box yMax] + [ord::microns_to_dbu 8]}]
+        }
+        foreach iterm [$macro getITerms] {
+            if {![string match {dout1*} [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            # A flop with an enable takes the word through a multiplexer,
+            # which goes with its flop.
+            foreach load [$net getITerms] {
+                set cell [$load getInst]
+                if {$cell eq $macro} continue
+                set held [list $cell]
+                if {![[$cell getMaster] isSequential]} {
+                    foreach output [$cell getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                        foreach next [[$output getNet] getITerms] {
+                            if {[[[$next getInst] getMaster] isSequential]} {
+                                lappend held [$next getInst]
+                            }
+                        }
+                    }
+                }
+                foreach cell $held {
+                    if {[$cell getPlacementStatus] eq "FIRM"} continue
+                    $cell setLocation $x $y
+                    $cell setPlacementStatus FIRM
+                    lappend mouth_flops $cell
+                }
+            }
+        }
+    }
+}
+puts "place: [llength $mouth_flops] read flops and their multiplexers held at the channel mouths"
 set pin_distance [[odb::dbDoubleProperty_find [ord::get_db_block] pin_distance] getValue]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_distance -corner_avoidance 0
 
@@ -78,6 +133,9 @@ foreach {box cells} $bank_regions {
         $cell setPlacementStatus PLACED
     }
 }
+foreach cell $mouth_flops {
+    $cell setPlacementStatus PLACED
+}
 
 # Read flops at the macros
 # Each bank's logic is placed beside its macro's din0 pins, so the placer
@@ -86,7 +144,7 @@ foreach {box cells} $bank_regions {
 # macro's west edge instead, and the word reaches the logic flop to flop.
 set read_flop_moves 0
 set read_flop_property [odb::dbIntProperty_find $block read_flops_to_dout1]
-if {$read_flop_property ne "NULL" && [$read_flop_property getValue]} {
+if {$read_flop_property ne "NULL" && [$read_flop_property getValue] == 1} {
     foreach region [dict keys $region_names] {
         if {[string match bank* $region]} {
             set read_flop_moves 1

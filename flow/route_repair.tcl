@@ -125,50 +125,14 @@ dict for {name net} $changed {
 puts "route repair: [dict size $changed] nets to route again"
 global_route -end_incremental -allow_congestion
 
-# The incremental route can stop on a pin that has no access point on a
-# net that the repair did not touch (DRT-1231, bank 0's write clock pin in
-# the closure run). The router names the pin only in its messages, so the
-# stage reads them, removes that net's wires as well and routes again.
-proc route_changed_nets {report_file passes} {
-    set block [ord::get_db_block]
-    for {set try 1} {$try <= 6} {incr try} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_file -droute_end_iter $passes -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
-        if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
-            error "route repair: detailed route failed: $message"
-        }
-        set cleared 0
-        foreach {word pin} [regexp -all -inline {Pin (\S+) does not have} [join $pins \n]] {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "route repair: no instance for pin $pin"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                puts "route repair: pin $pin has no access point, wires of [$net getName] removed"
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        if {$cleared == 0} {
-            error "route repair: pins without access point whose nets have no wires left: $pins"
-        }
-    }
-    error "route repair: detailed route still stops on pins without access point after six tries"
-}
-route_changed_nets [file join $report_dir repair_drc.rpt] $route_passes
+source [file join [file dirname [info script]] route_lib.tcl]
+route_with_access_retries [file join $report_dir repair_drc.rpt] $route_passes
 
 # Antennas on the rerouted nets
 set round 0
 while {$antenna_rounds > 0 && [check_antennas] > 0 && $round < $antenna_rounds} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-    route_changed_nets [file join $report_dir repair_drc.rpt] $route_passes
+    route_with_access_retries [file join $report_dir repair_drc.rpt] $route_passes
     incr round
 }
 check_antennas -report_file [file join $report_dir repair_antenna.rpt]

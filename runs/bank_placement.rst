@@ -196,6 +196,54 @@ and fill the register channel's top, where the markers now lie. The
 register file belongs beside its readers, and the variant stays as a
 record.
 
+Attempts: bank 0 alone at its mouth, and the AHB pins at the channel
+=====================================================================
+
+Two more attempts changed one cause each on the routable floorplan
+(commit ``a4f6c98``; placement and early global route at four threads):
+
+- ``bank0`` holds only bank 0's logic (1,541 cells at the floorplan) in a
+  box 260 um wide at the mouth of the channel beside its ``din0`` pins,
+  at the placement density, and leaves the read flops to the placer. The
+  marker census had put 1,137 of the overflow on bank 0's nets.
+- ``pins`` keeps the free placement and puts the 88 AHB pins within 46 um
+  of the register channel's middle at 0.92 um spacing, over the channel
+  rather than over banks 1 and 2, where the detailed route's met3 and met4
+  shorts with the supply straps lay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Setup after placement
+     - Early global route (usage, overflow)
+     - Where the overflow lies
+   * - routable (closure run)
+     - +0.12 ns
+     - 47.6%, 3,971
+     - north-west macros
+   * - bank0
+     - -2.19 ns
+     - 63.0%, 88,413 (met1 41,667, met2 39,322)
+     - south row: 33,000 over the macros of columns 1 and 2
+   * - pins
+     - +0.21 ns
+     - 49.3%, 8,247 (met1 5,390, met2 2,272)
+     - north columns 1 and 2 (4,959), south hit buffer (2,017)
+
+The ``bank0`` attempt did not test its idea. After placement bank 0's
+2,735 cells (repair buffers included) lie between x 497 and 1,438 um and
+y 38 and 1,023 um (10% to 90%), median y 237 um, in the south row's
+channels, far from the box in the north half of the central channel, and
+the south row overflowed. The placement stage reported the region spread
+and held, so something after the spreading moved them; that was not
+traced in this session. The narrow pins left the
+north-west crossing as it was (4,959 over the north macros of columns 1
+and 2, against 2,558 over banks 0 and 1 in the closure run's probe) and
+moved overflow onto the south hit buffer, which nothing in the change
+touches: the placement shifts between runs that change little. Neither
+beats the free placement.
+
 Result
 ======
 

@@ -298,3 +298,98 @@ new wires met the existing ones in the same overflowing tiles. On a route
 that overflows, the repair stage makes the route worse, so its database
 was not taken further. It waits for a route without overflow, where the
 repair is small.
+
+Further routing of the unrepaired route
+=======================================
+
+Since the route's last passes still lowered its markers (5,592 to 5,185),
+a further ``detailed_route`` of eight passes ran on the saved route (12
+threads, by hand, with the script of the routing stage's draft). It first
+stopped on bank 0's ``clk0`` without an access point, as the repair stage
+had, and with that net's wires removed it ran through; its nine
+iterations counted 6,837, 6,814, 6,822, 6,524, 6,392, 6,293, 6,107, 6,059
+and 5,916, against the 5,185 that the route had after its own last pass. On the overflowing
+route a further round makes the route worse, so the routing stage keeps
+its eight passes and has no further rounds.
+
+Full sign-off of the closure run's database
+===========================================
+
+With the repair stage set aside, the finish stage of commit ``a4f6c98``
+(fill, views, extraction) ran on the detailed route of commit ``1a5d7cc``
+and the GDS was streamed by the flow's script; the full sign-off then ran
+on that database (``signoff run signoff/ophelia.toml -D
+build=build/ophelia_routable --record``, 8 jobs, about 26 minutes). Its
+figures are the ones in ``runs/signoff.csv``. It ended SIGNOFF OPEN: every
+failing check is a pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, grid, placement, equiv, rtl, crossings, parasitics, corners, macros, bench, gatesim, coverage, mutants, constrained, exceptions, sdc, power, ir, faults
+     - pass
+   * - routing
+     - 5,143 router violations (1,253 met1 shorts, 919 met2, 863 met3 and 557 met4 shorts, 964 met4 and 323 met1 spacing), 365 shorts between nets
+   * - antenna
+     - 913 nets (worst ``ahb_addr[10]`` on met2, ratio 910 against 400)
+   * - drc
+     - 2,432 markers: 1,841 m1.2, 216 m4.2, 205 m2.2, 91 m1.7, 37 m3.2, 13 m1.1 and smaller counts
+   * - lvs
+     - 2,931 faults at the macros' edges (wires touching a macro's inner met1) and 62 shorts, one of them VPWR with VGND at a cell in the register channel
+   * - slack
+     - setup -3.58 ns at ss (94 endpoints, bank 3's read-modify-write), -1.03 ns at tt; hold -0.65 ns at ss in func, -0.88 ns in shift; removal -0.11 ns in shift from ``rst_n``
+   * - electrical
+     - 3,958 pins over the slew limit at ss (worst an SRAM address pin, 7.30 ns), 74 over capacitance (SRAM ``dout1`` pins, whose Liberty allows 27.56 fF, drive up to 717 fF)
+   * - clocks
+     - port skew at ss clk 1.05 ns against 0.5, ahb_clk 1.59 against 0.6; clock-pin slew 2,364 ps at tt on 128 pins; latency 4.88 ns at ss
+   * - goals
+     - die area 4,554,374 um2 against 4,030,000; the slowest event 32.357 cycles a hit against 32
+   * - figures
+     - 68,406 placed cells, 764,977 um2 of cells, 4.23 m of wire, 89.5 mW, drop 0.30%
+
+The first run of this database (without ``--record``) failed the fault
+``request_sync_two_stages``: its build wrote the fault's netlist to
+``build/ophelia`` while the run read ``build/ophelia_routable``, so the
+crossings check judged the unchanged layout. The fault now builds into the
+run's own ``$build`` and is caught (``--only faults`` on the same database).
+
+The router's shorts lie mostly in the north row (above y 1,159 um, over
+the north macros and their vertical channels, outside the register
+channel): 839 of the 1,253 on met1, 771 of 919 on met2, 592 of 863 on met3
+and 371 of 557 on met4. The central channel holds 379 of the met1 shorts,
+the south row 206 shorts on all layers, and the 22 um strip above the
+north macros 81, where the AHB pins' wires meet the supply straps. That
+is the crossing of the north-west macros that the global route's
+overflow showed (run record *Bank placement and the north-row cross*).
+
+The project's own checks ran on the same final database (``make
+scan-sim xcheck utilization cell-count clock-skew check-floorplan
+FLOW_BUILD=build/ophelia_routable REVISION=closure``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - pass: 8 chains of 1,022 or 1,023 flops, each seen after its length
+   * - four-state reset
+     - pass: 24,368 output checks, no unknown; four result beats, the last 713 cycles after the end marker
+   * - utilization
+     - fail: 29.5% starting utilization against 42 to 46%; aspect ratio 1.31 passes
+   * - cell count
+     - fail: 68,406 logic cells in the database against at most 57,724 (+30%); the synthesized netlist's 52,477 passes
+   * - clock skew (extracted, ss)
+     - fail: ``clk`` 2.39 to 6.59 ns over all sinks (registers 3.90 to 6.59 ns), ``ahb_clk`` 3.19 to 5.38 ns; on the clock-tree database's placement estimate the same tree gave 1.40 to 3.88 and 1.58 to 1.89 ns, so the detoured clock wires add most of the spread
+   * - floorplan and pins
+     - pass, 77,821 items, after the fix below
+
+The floorplan check first failed on this database with 68,213 items: it
+required every signal net to be unrouted, as on the placed database that
+CI checks, and it counted fill as cell area. On a final database
+(``CHECK_ROUTED=1``, set by make for any ``6_final.odb``) it now requires
+every net with a driver and a load to have wires, and leaves fill out of
+the utilization; on a placed database with ``CHECK_ROUTED=1`` it fails
+with 65,815 unrouted nets.

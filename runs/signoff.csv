@@ -1,19 +1,20 @@
 name,figure,value
 ophelia,bench_cycles_per_hit,30.485
 ophelia,bench_end_to_result_cycles,1755
+ophelia,bench_max_cycles_per_hit,32.357
 ophelia,bench_stall_percent,1.461
 ophelia,bench_traffic_end_ns,934200
 ophelia,bench_traffic_start_ns,8012
-ophelia,cell_area_um2,659885
-ophelia,core_area_um2,4.44475e+06
-ophelia,die_area_um2,4.55105e+06
+ophelia,cell_area_um2,764977
+ophelia,core_area_um2,4.45804e+06
+ophelia,die_area_um2,4.55437e+06
 ophelia,excepted_endpoints,616
 ophelia,exceptions,10
-ophelia,hold_slack_ns,-1.58136
+ophelia,hold_slack_ns,-0.878442
 ophelia,max_delays_ns,10
 ophelia,period_ns,13.333
-ophelia,power_mw,83.9619
-ophelia,setup_slack_ns,-5.74691
-ophelia,synth_cells,52447
-ophelia,timed_endpoints,35499
-ophelia,wire_length_um,3.92329e+06
+ophelia,power_mw,89.49
+ophelia,setup_slack_ns,-3.58092
+ophelia,synth_cells,52477
+ophelia,timed_endpoints,35491
+ophelia,wire_length_um,4.22742e+06

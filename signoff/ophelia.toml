@@ -148,5 +148,5 @@ fails = "bench:run/test=reset_core"
 
 [[fault]]
 patch = "tests/faults/request_sync_two_stages.patch"
-build = "bash tests/faults/crossings_db.sh build/ophelia"
+build = "bash tests/faults/crossings_db.sh $build"
 fails = "crossings:synchroniser/u_ahb.request_toggle"

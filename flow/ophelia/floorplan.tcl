@@ -17,6 +17,8 @@ set variants {
     channels {edge_channels {19.43 60.83} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions split bus_pin_span 60  pin_distance 1}
     routable {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
     bank0    {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions mouth bus_pin_span 160 pin_distance 2 mouth_banks {0} mouth_density 0.60 read_flops 0}
+    mouths   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 read_flops 2}
+    pins     {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 46  pin_distance 0.92}
     busside  {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 64  pin_distance 1 bus_region 1}
     routed   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {1.38 1.36} mouth_guard 0  bank_regions none  bus_pin_span 160 pin_distance 2}
     flow     {edge_channels {33.23 33.23} register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
@@ -311,8 +313,9 @@ foreach unit $fences {
     unit_region $unit [list "u_$unit/"] [list $box]
 }
 
-# The placement stage moves each bank's read flops to its dout1 pins when
-# the floorplan asks for it.
+# The placement stage moves each bank's read flops to its dout1 pins (1,
+# with bank regions) or holds them at the central channel's edge below the
+# mouth of the channel beside dout1 (2) when the floorplan asks for it.
 odb::dbIntProperty_create $block read_flops_to_dout1 $read_flops
 
 # Bus region

@@ -18,40 +18,42 @@ is flat timing of the whole layout.
 
 ## Targets and results
 
-Layout figures come from commit `8a605da`: `make signoff` on it built the
-layout and ran the full sign-off, recorded in `runs/signoff.csv`, and the
-project's own checks. Since then the netlist changed (commit `fa54295`,
-netlist freeze) and the floorplan moved onto the routing-tile grid. Rows
-marked *now* come from the closure run of this revision (commits `09ab4de`
-to `1a5d7cc`, run record *Closure run*): its detailed route was finished
-without the repair stage and judged by a partial sign-off run (routing,
-antenna, parasitics, slack, electrical, clocks, size); rows without that
-mark still describe the 8a605da layout. Timing and power through the SRAMs rest on their
-typical-only Liberty and are estimates.
+The figures come from the full sign-off run of the closure run's database
+(run record *Closure run*, section Full sign-off): the floorplan and
+placement of commit `09ab4de`, the detailed route of commit `1a5d7cc`
+(eight passes, without the repair stage) and the finish stage and GDS of
+commit `a4f6c98`. That run is recorded in `runs/signoff.csv` and ended
+SIGNOFF OPEN, every failing check being a pending row. It is not a
+`make signoff` from a clean checkout: the flow's scripts have changed
+since that placement (the core inset, a flow-only false path, further
+routing rounds), and the committed flow has not yet been run through to
+GDS. Timing and power through the SRAMs rest on their typical-only Liberty
+and are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | *now* WNS -3.58 ns (94 endpoints, bank 3's read-modify-write), -1.03 ns at tt, before the repair stage (8a605da: -5.75 ns) | `signoff`, slack, `runs/closure.rst` |
-| Hold at every corner | no negative slack | *now* -0.65 ns at ss in func, -0.88 ns in shift, -0.28 ns at ff (estimates where an SRAM is on the path) | `signoff`, slack, `runs/closure.rst` |
+| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -3.58 ns (94 endpoints, bank 3's read-modify-write), -1.03 ns at tt | `signoff`, slack |
+| Hold at every corner | no negative slack | -0.65 ns at ss in func, -0.88 ns in shift, -0.28 ns at ff (estimates where an SRAM is on the path) | `signoff`, slack |
 | End marker to result, 512 hits | at most 2,048 cycles | 1,755 cycles | bench `workload` |
-| Hit throughput | 64 / `LANES` cycles a hit, stalls included | *now* 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles; ECO 1 and ECO 2: 30.4 and 32.295, 1.2% | bench `workload` of each revision |
-| Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | *now* 52,477 synthesized; 65,692 in the 8a605da database (13,483 repair buffers) against at most 57,724 | `make cell-count` |
-| Starting utilization | 44% | *now* 29.5% (synthesized cells over core less macros); three attempts at 44% overflowed or failed | `make utilization`, `runs/floorplan_attempts.rst` |
-| Outline | at most 4,030,000 um2, about 1.4:1 | *now* 2,442.6 x 1,864.6 um, 4,554,512 um2, 1.31:1 | `make utilization`, `runs/floorplan_attempts.rst` |
+| Hit throughput | 64 / `LANES` cycles a hit, stalls included | 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles; ECO 1 and ECO 2: 30.4 and 32.295, 1.2% | bench `workload` of each revision |
+| Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | 52,477 synthesized (passes); 68,406 logic cells in the final database, +30% against at most +10% | `make cell-count` |
+| Starting utilization | 44% | 29.5% (synthesized cells over core less macros); three attempts at 44% overflowed or failed | `make utilization`, `runs/floorplan_attempts.rst` |
+| Outline | at most 4,030,000 um2, about 1.4:1 | 2,442.6 x 1,864.6 um, 4,554,374 um2, 1.31:1 | `signoff`, goals |
 | Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check in CI |
 | Signals on met1 to met4, power on met5 | | as specified | `signoff`, routing |
-| Global routing | no overflow | *now* 4,231 at global routing, 47% of the tracks, mostly across the north-west macros (2,631 in 8a605da) | `runs/closure.rst`, `runs/bank_placement.rst` |
-| Routing, DRC, LVS | clean | *now* 5,143 router violations; DRC and LVS not run on this layout (8a605da: 8,024, 1,786 DRC markers, 213 shorts) | `signoff`, routing, `runs/closure.rst` |
-| Antennas | clean | *now* 913 nets over the rule, repair blocked by the congested route (8a605da: 1,052) | `signoff`, antenna |
-| Static IR drop | 3% per rail at 2 mW a macro | within the limit | `signoff`, ir |
-| Power | | 84.0 mW (estimate) | `signoff`, power |
+| Global routing | no overflow | 4,231 at global routing, 47% of the tracks, mostly across the north-west macros | `runs/closure.rst`, `runs/bank_placement.rst` |
+| Routing, DRC, LVS | clean | 5,143 router violations; 2,432 DRC markers; 2,931 faults at the macros' edges and 62 shorts in LVS | `signoff`, routing, drc, lvs |
+| Antennas | clean | 913 nets over the rule, repair blocked by the congested route | `signoff`, antenna |
+| Static IR drop | 3% per rail at 2 mW a macro | 0.30% | `signoff`, ir |
+| Power | | 89.5 mW (estimate) | `signoff`, power |
 | Bench on RTL and on the final netlist | every run passes | 12 of 12 on both | `signoff`, bench and gatesim |
-| Equivalence of the final netlist | | passes against the synthesized netlist; *now* the netlist matches the RTL (8,252 of 8,501 registers proved, the rest by random runs, on a floorplan database of fa54295) | `signoff`, equiv and rtl |
+| Equivalence of the final netlist | | passes against the synthesized netlist, and the netlist against the RTL | `signoff`, equiv and rtl |
 | Coverage | 90% of lines and branches | 100% of 1,426 lines and of 794 branches, one exclusion | `signoff`, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff`, mutants |
+| Planted faults | each caught | 2 of 2 | `signoff`, faults |
 | Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` |
 | No unknown control output after reset | | passes, 24,368 checks | `make xcheck` |
-| Clock skew | within the port budgets | *now* port skew at ss: clk 1.05 ns against 0.5 ns, ahb_clk 1.59 ns against 0.6 ns; clock-pin slew 2,364 ps at tt; `clk` 4.84 ns over all sinks in 8a605da | `make clock-skew`, `signoff`, clocks |
+| Clock skew | within the port budgets | port skew at ss: clk 1.05 ns against 0.5 ns, ahb_clk 1.59 ns against 0.6 ns; clock-pin slew 2,364 ps at tt on 128 pins; over all sinks on extracted parasitics `clk` 4.20 ns and `ahb_clk` 2.19 ns (2.48 and 0.31 ns on the tree's placement estimate) | `signoff`, clocks; `make clock-skew` |
 
 ## Documents
 
