@@ -66,8 +66,9 @@ puts "place: [expr {[llength $bank_regions] / 2}] bank regions spread"
 # added on its east edge (din0). With the read flops at the dout1 pins, the
 # words crossed the macro horizontally, where met1 and met3 have no
 # capacity: in the early global route of the free placement, 2,377 of the
-# nets in the markers over the north macros of columns 1 and 2 were bank
-# 0's, 1,929 of them read-word nets of its SRAM wrapper. Where the
+# net entries in the markers over the north macros of columns 1 and 2 were
+# bank 0's, 1,948 of them nets of its SRAM wrapper, which holds the read
+# flops (scripts/phys/marker_regions.py). Where the
 # floorplan asks for it (read_flops_to_dout1 = 2), each bank's read flops
 # are held at the central channel's edge below the mouth of the channel
 # beside dout1, so the pin wires run down that channel on the vertical
@@ -75,8 +76,12 @@ puts "place: [expr {[llength $bank_regions] / 2}] bank regions spread"
 set mouth_flops {}
 set read_flop_property [odb::dbIntProperty_find $block read_flops_to_dout1]
 if {$read_flop_property ne "NULL" && [$read_flop_property getValue] == 2} {
+    set rows_property [odb::dbStringProperty_find $block read_flop_rows]
+    set rows [expr {$rows_property eq "NULL" ? {north south} : [$rows_property getValue]}]
     foreach macro [instances_of $sram_master] {
         if {![string match *g_bank* [$macro getName]]} continue
+        set row [expr {[$macro getOrient] eq "R90" ? "north" : "south"}]
+        if {$row ni $rows} continue
         set box [$macro getBBox]
         set x [expr {[$box xMin] - [ord::microns_to_dbu 30]}]
         if {[$macro getOrient] eq "R90"} {

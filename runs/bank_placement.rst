@@ -244,8 +244,43 @@ moved overflow onto the south hit buffer, which nothing in the change
 touches: the placement shifts between runs that change little. Neither
 beats the free placement.
 
-Result
-======
+Control and the read flops at the channel mouths
+================================================
+
+A control run of the ``routable`` floorplan under the scripts of commit
+``bca0b8f`` (the core inset and the flow-only false path are the changes
+that reach placement) placed at +0.11 ns and overflowed by 5,510 at early
+global routing (44.8% of the tracks; met1 3,633, met2 1,514), against the
+3,971 of the same floorplan before. 5,099 of it lies over the north macros
+of columns 1 and 2, where 2,377 of the net entries in the markers are
+bank 0's, 1,948 of them nets of its SRAM wrapper (which holds the read
+flops), and 834 are nets of bank 1's SRAM wrapper
+(``scripts/phys/marker_regions.py`` on the early global route's marker
+report, each marker counted at its centre). The read word leaves each
+bank's macro on its west edge (``dout1``) and is added beside ``din0`` on
+its east edge, and with the read flops at the ``dout1`` pins the router
+takes the words straight across the macro, where met1 and met3 have no
+capacity.
+
+Variant ``mouths`` holds each bank's read flops and their enable
+multiplexers (512 cells) during the second global placement at the central
+channel's edge below the mouth of the channel beside ``dout1``, so that
+the pin wires run down that channel on met2 and met4 and the words then
+run along the central channel. It placed at +0.41 ns, and its tree at
++0.27 ns, the best of this revision's attempts, but the early global route
+overflowed by 22,255 (53.6%; met1 12,538, met2 8,063). Over the north
+macros of columns 1 and 2 the overflow fell to 3,493 and the entries of
+bank 0's SRAM wrapper in its markers from 1,948 to 466; but the south half moved: 9,387 over the
+south hit buffer and the south macros of columns 1 and 2, where 5,441 of
+the nets are the input unit's. The input unit, which lay along the
+central channel's south edge (y 718 to 862 um, 10% to 90%), now reaches
+into the west edge channel and the south row (x from 34 um, y from
+174 um), beside the south banks' read flops that the variant held at the
+same edge.
+
+Variant ``mouthn`` holds only the north banks' read flops so, since the
+south banks' words did not overflow in the control.
+
 
 Neither attempt beats the free placement, so the flow keeps the
 ``routable`` floorplan, and both stay as variants of the floorplan script

@@ -18,6 +18,7 @@ set variants {
     routable {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
     bank0    {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions mouth bus_pin_span 160 pin_distance 2 mouth_banks {0} mouth_density 0.60 read_flops 0}
     mouths   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 read_flops 2}
+    mouthn   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 read_flops 2 read_flop_rows north}
     pins     {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 46  pin_distance 0.92}
     busside  {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 64  pin_distance 1 bus_region 1}
     routed   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {1.38 1.36} mouth_guard 0  bank_regions none  bus_pin_span 160 pin_distance 2}
@@ -32,6 +33,7 @@ set bus_region 0
 set mouth_banks {0 1 2 3 4 5 6 7}
 set mouth_density 0.62
 set read_flops 1
+set read_flop_rows {north south}
 dict with variants $variant {}
 puts "floorplan: variant $variant"
 
@@ -317,6 +319,7 @@ foreach unit $fences {
 # with bank regions) or holds them at the central channel's edge below the
 # mouth of the channel beside dout1 (2) when the floorplan asks for it.
 odb::dbIntProperty_create $block read_flops_to_dout1 $read_flops
+odb::dbStringProperty_create $block read_flop_rows $read_flop_rows
 
 # Bus region
 # In the free placement the register file's cells lie between x 384 and

@@ -81,7 +81,7 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 | `make synth floorplan place cts grt route route-repair finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
 | `make scan-sim`, `make xcheck` | shift through every scan chain, and the four-state reset simulation, on the routed netlist |
 | `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
-| `make route-repair` | repair on extracted parasitics of the routed database, incremental routing of the changed nets and fill (`5_3_repair.odb`) |
+| `make route-repair` | repair on extracted parasitics of the routed database and incremental routing of the changed nets (`5_3_repair.odb`); the repaired route is kept only if it has no more router markers than its input, which is otherwise handed on |
 | `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
 | `make handoff`, `make handoff-check` | for the base and ECO 2 revisions, in `build/handoff/base/` and `build/handoff/eco2/`: GDS, abstract LEF, Liberty at ss, tt and ff, the synthesized and final netlists, SPEF at each corner, the SDC of each mode and the reports; the check holds every view to its database |
 | `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
@@ -104,41 +104,45 @@ Floorplan and Netlist freeze).
 
 ## Status
 
-The design is not signed off. The last full sign-off run is that of commit
-`8a605da`, the first pass to GDS. The closure run of this revision (run
-record *Closure run*) took the routable floorplan through global routing
-with repair and eight detailed-routing passes (5,143 violations left), and
-a partial sign-off run judged its finished database without the repair
-stage. DRC, LVS, drop and the full sign-off were not run on it. The project's own checks (scan
-shift, four-state reset, utilization, cell count, clock skew, channel
-census, frozen ECO wires) are each seen to fail on a bad input. The
-sign-off timing is flat timing of the whole layout, since the block has
-one level.
+The design is not signed off. The last full sign-off run is that of the
+closure run's database (commits `1a5d7cc` and `a4f6c98`, run record
+*Closure run*), recorded in `runs/signoff.csv`: SIGNOFF OPEN, with 22
+checks passed (the bench on RTL and on the final netlist, equivalence, the
+netlist against the RTL, crossings, coverage, mutants, planted faults,
+drop, power, constraints) and every failing check pending. The project's
+own checks ran on that database too: scan shift, four-state reset and the
+floorplan and pin check pass; utilization, cell count and clock skew fail.
+Each of those checks is seen to fail on a bad input. The sign-off timing
+is flat timing of the whole layout, since the block has one level. The
+committed flow has not been run from a clean checkout to GDS since its
+latest changes; CI runs it through placement with the floorplan check and
+the early sign-off.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Global routing overflows by 4,231 (47% of the tracks used). Most of it
-  lies on wires that the router takes across the north-west macros, because
-  the placer puts bank 0's logic under bank 1, 260 um from its own macro.
-  Two attempts at holding each bank at its own macro failed, one in its
-  vertical channel (107,813 overflow) and one at its channel's mouth
-  (legalization failed), run record *Bank placement and the north-row
-  cross*. Detailed routing therefore leaves violations, and DRC, LVS and
-  antennas stay open.
-- Timing: on extracted parasitics setup misses by 3.58 ns at ss on bank
-  3's read-modify-write path, whose selected word crosses the die on 32
-  repeaters, and hold by up to 0.88 ns; 3,958 pins break the slew limit.
-  The repair stage on the routed database (`make route-repair`) brought
-  the setup endpoints of the flow's constraints from 712 to 247 and met
-  hold with 140 buffers, but its incremental detailed route stopped on a
-  macro clock pin without an access point (DRT-1231), so it has not yet
-  written a database. Antenna repair is blocked by the congested global
-  route (913 nets over the rule).
-- The GDS outline: the row-end cells' n-well reaches 0.19 um past the die
-  on the west and east edges, since the rows run to the die's edge (seen by
-  the hand-off check on a stand-in database).
-- Clocks: the tree spreads by about 1 ns over the die and the gated
-  branches are not balanced to the free ones, so skew and port skew fail.
+- Global routing overflows by 4,231 in the closure run (5,510 at early
+  global routing under this revision's scripts), nearly all over the north
+  macros of columns 1 and 2 (banks 0 and 1). In the early global route's
+  markers there, 2,377 of the net entries are bank 0's, 1,948 of them
+  nets of its SRAM wrapper, which holds the read flops
+  (`scripts/phys/marker_regions.py`): the word leaves the macro on its west edge
+  (`dout1`) and is added on its east edge (`din0`), and the router takes it
+  straight across the macro. Five placement attempts this revision (run
+  record *Bank placement and the north-row cross*) did not remove it.
+  Detailed routing therefore leaves 5,143 violations, and DRC (2,432
+  markers), LVS (2,931 faults at the macros' edges, 62 shorts) and antennas
+  (913 nets) stay open.
+- Timing on extracted parasitics: setup -3.58 ns at ss on bank 3's
+  read-modify-write, hold -0.88 ns in shift, 3,958 slew and 74 capacitance
+  violations. The repair stage on the routed database now survives the
+  router's stop on a pin without access, but on the overflowing route its
+  incremental route ended with 14,835 markers against 5,185, so the stage
+  hands on its input unrepaired when that happens, and the repair waits for
+  a route without overflow.
+- Clocks: on extracted parasitics `clk` spreads over 4.20 ns and `ahb_clk`
+  over 2.19 ns, against 2.48 and 0.31 ns on the tree's placement estimate;
+  the detoured clock wires add most of it, and port skew and clock-pin slew
+  fail.
 - The specified outline (at most 4,030,000 um2, 44%) overflowed at early
   global routing by 128,807 to 152,630 in three attempts, so the block keeps
   the routed outline (29.5%, 1.31:1, inside the accepted 1.3 to 1.5 but short
@@ -149,11 +153,19 @@ Open, each listed in `signoff/pending` with its figure:
 - ECO 1 and ECO 2 are specified, modelled and patched in RTL and bench, and
   both revisions pass their twelve bench runs in CI. Their netlist changes
   pass sign-off's rtl check and the gate-level bench on the clock-tree
-  database, but the physical ECOs (`make eco1`, `make eco2`) have not run
-  on a routed base database, so the ECO revisions are not signed off, and
-  the hand-off of both revisions and release 1.0 are not done.
+  database, but the physical ECOs (`make eco1`, `make eco2`) wait for a
+  routed base database without router violations to rehearse on, so the
+  ECO revisions are not signed off, and the hand-off of both revisions and
+  release 1.0 are not done.
 
-Closed in this revision: the netlist-to-RTL comparison (synthesis had
+Changed but not yet judged on a GDS: the core now stands one site in from
+the die's west and east edges, so that the row-end cells' n-well, which
+reached 0.19 um past the die, stays inside it (the closure run's layout
+predates this).
+
+Closed in this revision: the floorplan check on final databases, the
+planted fault that a run on another build folder missed, the
+netlist-to-RTL comparison (synthesis had
 merged register arrays into wider words, so flop names no longer matched),
 the bridge's held-access copies (now loaded on the synchronized request and
 qualified by structure), and the two bridge faults planted by hand, which

@@ -9,7 +9,7 @@ miss or when it cannot read an input. The output is also kept in
 | Target | Figures | Passes when |
 |---|---|---|
 | `make utilization` | starting utilization, utilization by region, aspect ratio | starting figure 42 to 46% (plan 44%), aspect 1.3 to 1.5 (plan 1.4) |
-| `make cell-count` | logic cells of the synthesized netlist and of the database, with the cells added by the flow | both at most 41,800 (the planned 38,000 and 10%) |
+| `make cell-count` | logic cells of the synthesized netlist and of the database, with the cells added by the flow | both at most 57,724 (the frozen netlist's 52,477 and 10%) |
 | `make clock-skew` | insertion delay and skew of `clk` and `ahb_clk` by sink group, worst pair | skew at most 0.4 ns for each clock over all its sinks |
 
 | Variable | Default |
@@ -119,3 +119,16 @@ that gained new flops, the clock-tree cells' placements, every supply shape
 and the macro placements. `make eco-frozen` runs it for both ECOs. It
 fails on a copy with an added clock wire, with one clock-wire point moved,
 with a VGND shape deleted, and with a macro moved by one row.
+
+## Congestion markers by region
+
+`scripts/phys/marker_regions.py REPORT [REGION ...]` (Python, no OpenROAD)
+sorts the congestion markers that the early global route writes
+(`congestion_markers.rpt` of `make route-early`) by the region under each
+marker's centre: the central channel, and in each macro row the hit-buffer
+column, the four bank columns and the vertical channels. With region names
+it also counts the nets named in those markers by unit, each bank's SRAM
+wrapper apart. The column edges are those of the routable floorplan and
+the variants derived from it. It is a report, not a check: it exits
+non-zero only when the report has no markers or a marker it cannot read
+(seen on a file without markers).
