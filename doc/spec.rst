@@ -475,7 +475,7 @@ read side of the column to its east.
      - 2,442.6 x 1,864.6 um (1.31:1)
      -
    * - core
-     - 2,442.6 x 1,825.1 um, 671 rows
+     - 2,441.7 x 1,825.1 um, 671 rows, one site (0.46 um) in from the west and east die edges
      -
    * - central channel
      - 455.4 um high
@@ -503,7 +503,10 @@ edges lie on tile lines. A tile row that a macro's top edge cuts is blocked
 towards the row above in the router, which cut the cells and pins beside
 the south macros off from the channel (run record *Global-route overflow at
 the macro edges*). The core therefore starts on the row line 1.66 um below
-the south macros and ends less than a row above the north macros.
+the south macros and ends less than a row above the north macros. It
+stands one site in from the die's west and east edges, since the cells'
+n-well reaches 0.19 um past their outline and would otherwise lie outside
+the die at the row ends.
 
 The plan sized the channel for 50% row utilization (a 276.7 um channel and
 bank channels of 38.9 um, a die of 2,380.5 x 1,686.4 um), which is 44% by
@@ -514,9 +517,9 @@ channels and spilled across the macros beside them. The run record on the
 central channel (``runs/floorplan.rst``) has the steps and their figures.
 
 Utilization is measured as the standard-cell area over the core area less
-the macro footprints. The core is 4.445 mm2 and the macros take 2.845 mm2,
-which leaves 1.599 mm2 for cells. The synthesized cells (0.475 mm2 before
-scan) fill 29.7% of that, against the plan's 44%. The strips hold no rows,
+the macro footprints. The core is 4.456 mm2 and the macros take 2.845 mm2,
+which leaves 1.611 mm2 for cells. The synthesized cells (0.475 mm2 before
+scan) fill 29.5% of that (``make utilization``), against the plan's 44%. The strips hold no rows,
 so the rows alone run at 33%. The flow limits global placement to 60%
 density, and to 51% where the ECOs will add logic: round the crossbar, in
 every bank channel, round the register file and at the input unit's charge

@@ -226,6 +226,87 @@ extracted ones, except the last row, which is sign-off's.
      - 5,143 router violations, 913 antenna nets
      - 3,634,788 um2 with macros (82%)
      - ``closure.rst``
+   * - closure run, repair stage (commit ``a4f6c98``)
+     - incremental detailed route
+     -
+     -
+     -
+     -
+     - 14,835 router markers (5,185 before)
+     -
+     - ``closure.rst``
+   * - closure run, further detailed route of the unrepaired route
+     - detailed route
+     -
+     -
+     -
+     -
+     - 5,916 router markers (5,185 before)
+     -
+     - ``closure.rst``
+   * - closure run, full sign-off of the finished route (commits ``1a5d7cc`` and ``a4f6c98``), recorded
+     - sign-off (SIGNOFF OPEN)
+     - -3.58
+     -
+     - -0.88
+     - 4,231
+     - 5,143 router violations, 2,432 DRC markers, 913 antenna nets
+     - 4,554,374 um2 die, 764,977 um2 of cells
+     - ``closure.rst``, ``signoff.csv``
+   * - bus units under the AHB pins (variant ``busside``)
+     - early global route
+     - -12.39
+     -
+     -
+     - 36,944
+     -
+     - die 4,554,374 um2
+     - ``bank_placement.rst``
+   * - bank 0 alone at its mouth (variant ``bank0``)
+     - early global route
+     - -124.18
+     -
+     -
+     - 88,413
+     -
+     - die 4,554,374 um2
+     - ``bank_placement.rst``
+   * - AHB pins over the register channel (variant ``pins``)
+     - early global route
+     - -2.88
+     -
+     -
+     - 8,247
+     -
+     - die 4,554,374 um2
+     - ``bank_placement.rst``
+   * - control: routable floorplan under the scripts of commit ``bca0b8f``
+     - early global route
+     - -4.03
+     -
+     -
+     - 5,510
+     -
+     - die 4,554,374 um2
+     - ``bank_placement.rst``
+   * - read flops at the channel mouths, all banks (variant ``mouths``)
+     - early global route
+     - -5.77
+     -
+     -
+     - 22,255
+     -
+     - die 4,554,374 um2
+     - ``bank_placement.rst``
+   * - read flops at the channel mouths, north banks (variant ``mouthn``)
+     - early global route (stopped, GRT-0228)
+     - 0.19 at placement
+     -
+     -
+     -
+     -
+     - die 4,554,374 um2
+     - ``bank_placement.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

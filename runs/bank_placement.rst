@@ -278,8 +278,21 @@ into the west edge channel and the south row (x from 34 um, y from
 174 um), beside the south banks' read flops that the variant held at the
 same edge.
 
-Variant ``mouthn`` holds only the north banks' read flops so, since the
-south banks' words did not overflow in the control.
+Variant ``mouthn`` holds only the north banks' read flops so (256
+cells), since the south banks' words did not overflow in the control. It
+placed at +0.19 ns and its tree at +0.11 ns. Its early global route stopped
+in the router's sixth extra iteration::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (204, 170) usage=65535 limit=3000
+
+Tile (204, 170) lies at x 1,408 um, y 1,173 um, on bank 1's east edge just
+above the central channel, beside the mouth of the register channel where
+bank 2's read flops were held. A usage of 65,535 is the largest 16-bit
+count, so the router's count wrapped rather than measured a demand (a
+regional reserve once wrapped a capacity the same way, GRT-0113, run
+record *Floorplan attempts at the specified outline*). The attempt has no
+early overflow figure; the global-routing stage was started on its clock
+tree to see whether its own settings pass that point.
 
 
 Neither attempt beats the free placement, so the flow keeps the
