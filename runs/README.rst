@@ -299,11 +299,11 @@ extracted ones, except the last row, which is sign-off's.
      - die 4,554,374 um2
      - ``bank_placement.rst``
    * - read flops at the channel mouths, north banks (variant ``mouthn``)
-     - early global route (stopped, GRT-0228)
-     - 0.19 at placement
+     - early global route (stopped, GRT-0228); global-routing stage on the tree
+     - 0.19 at placement, 0.11 after the tree
      -
      -
-     -
+     - 4,506 at the global-routing stage
      -
      - die 4,554,374 um2
      - ``bank_placement.rst``

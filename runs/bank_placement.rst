@@ -291,19 +291,36 @@ bank 2's read flops were held. A usage of 65,535 is the largest 16-bit
 count, so the router's count wrapped rather than measured a demand (a
 regional reserve once wrapped a capacity the same way, GRT-0113, run
 record *Floorplan attempts at the specified outline*). The attempt has no
-early overflow figure; the global-routing stage was started on its clock
-tree to see whether its own settings pass that point.
+early overflow figure. The global-routing stage (40 congestion
+iterations, eight threads) on its clock tree did pass that point and
+ended with 4,506 overflow (met1 1,822, met2 1,755, met3 486, met4 443),
+against the closure run's 4,231 at the same stage. Its markers put 2,637
+over the north macros of columns 1 and 2, with 516 entries of bank 0's
+SRAM wrapper among them and 1,029 of repair nets at the top level; the
+read words no longer lead the list, but the overflow over those macros
+stays. The run was stopped before its
+electrical repair, since it does not beat the closure run.
 
 
-Neither attempt beats the free placement, so the flow keeps the
-``routable`` floorplan, and both stay as variants of the floorplan script
+Result
+======
+
+No attempt beats the free placement, so the flow keeps the ``routable``
+floorplan, and every attempt stays as a variant of the floorplan script
 for the record. The free placement's global route ends with 4,231 overflow
 after 40 congestion iterations (47.4% of the tracks used), which the
 closure run takes into detailed routing (run record *Closure run*). The
-placement stage keeps the spreading of region cells and the moves of read
-flops for floorplans that have bank regions; the routable floorplan has
-none.
+placement stage keeps the spreading of region cells, the moves of read
+flops for floorplans that have bank regions, and the read flops held at
+the channel mouths for the floorplans that ask for it; the routable
+floorplan uses none of them.
 
-Not tried for lack of time: holding only bank 0's logic at its own mouth,
-which carries most of the crossing, while the other banks stay free, and
-a box sized at the placement density rather than 62%.
+What the attempts show: in every free placement the overflow lies over
+the north macros of columns 1 and 2; the early global route of the same
+floorplan moves by 40% between runs that change little (3,971 and 5,510);
+holding one group of cells moves the overflow to another place (the south
+row in ``mouths``, ``bank0`` and ``pins``); and bank 0's cells left the
+box that ``bank0`` held them in, which was not traced. Not tried yet:
+holding the input unit and the refinement in boxes of their own together
+with the read flops at the mouths, and routing blockages over the macros'
+bodies on met1 and met3 so that the router cannot take words across them.
