@@ -320,7 +320,22 @@ the north macros of columns 1 and 2; the early global route of the same
 floorplan moves by 40% between runs that change little (3,971 and 5,510);
 holding one group of cells moves the overflow to another place (the south
 row in ``mouths``, ``bank0`` and ``pins``); and bank 0's cells left the
-box that ``bank0`` held them in, which was not traced. Not tried yet:
-holding the input unit and the refinement in boxes of their own together
-with the read flops at the mouths, and routing blockages over the macros'
-bodies on met1 and met3 so that the router cannot take words across them.
+box that ``bank0`` held them in, which was not traced.
+
+One more probe looked at the macros' abstract. It blocks met1 and met2
+over the whole macro but has only stripes on met3 and met4 (61 and 143,
+1.58 um wide), which on the turned macros run across the die's preferred
+direction. If the global router read the tracks between the stripes as
+free, it would route words across the macros that the detailed router
+cannot place. The control placement's early global route was therefore
+run again with obstructions over every macro on met3 and met4, one tile
+in from its edges (a trial script, not kept). The router's resources and
+the result were exactly those of the control (met3 290,932 tracks, 5,510
+overflow), so the router already counts the macros as blocked on met3 and
+met4, and the overflow over them is demand that it routes through tiles
+without capacity when the detour costs more.
+
+Not tried yet: holding the input unit and the refinement in boxes of
+their own together with the north read flops at the mouths, and a wider
+bank channel beside the north banks' ``dout1`` pins (columns 1 and 2),
+where the detour of the read words runs.
