@@ -25,9 +25,9 @@ placement of commit `09ab4de`, the detailed route of commit `1a5d7cc`
 commit `a4f6c98`. That run is recorded in `runs/signoff.csv` and ended
 SIGNOFF OPEN, every failing check being a pending row. It is not a
 `make signoff` from a clean checkout: the flow's scripts have changed
-since that placement (the core inset, a flow-only false path, further
-routing rounds), and the committed flow has not yet been run through to
-GDS. Timing and power through the SRAMs rest on their typical-only Liberty
+since that placement (the core inset, a flow-only false path, the repair
+stage's retry and guard, fill in the finish stage), and the committed flow
+has not yet been run through to GDS. Timing and power through the SRAMs rest on their typical-only Liberty
 and are estimates.
 
 | Target | Specification | Measured | Where |
