@@ -472,17 +472,17 @@ read side of the column to its east.
      - Size
      - Holds
    * - die
-     - 2,442.6 x 1,864.6 um (1.31:1)
+     - 2,525.4 x 1,864.6 um (1.35:1)
      -
    * - core
-     - 2,441.7 x 1,825.1 um, 671 rows, one site (0.46 um) in from the west and east die edges
+     - 2,524.5 x 1,825.1 um, 671 rows, one site (0.46 um) in from the west and east die edges
      -
    * - central channel
      - 455.4 um high
      - input unit at the west end, lanes, crossbar at the centre of the
        banks, peak merge, refinement, result registers at the east end
    * - vertical channels
-     - 40.1 um at both die edges, 59.6 um between bank columns
+     - 40.1 um at both die edges, 87.2 um between bank columns
      - the macros' pins and the wires to their far ends
    * - register channel
      - 101.0 um, between columns 3 and 4
@@ -492,12 +492,13 @@ read side of the column to its east.
      - routing to port 1's short side
 
 The widths come from the macros. Five columns of 416.54 um and six channels
-(two of 40.1 um at the edges, three of 59.6 um between bank columns and one
-of 101 um) give the die's width, 2,442.6 um. The height is the two macro
+(two of 40.1 um at the edges, three of 87.2 um between bank columns and one
+of 101 um) give the die's width, 2,525.4 um. The height is the two macro
 rows, the central channel and the strips. The floorplan script sizes the
 central channel from the synthesized cell area (with every flop counted at
 its scan twin's size, 526,302 um2 at two lanes) for 33% row utilization,
-and puts every macro on a line of the 6.9 um global-routing tiles, which
+holds it at the 455.4 um that it had with the earlier 59.6 um bank
+channels, and puts every macro on a line of the 6.9 um global-routing tiles, which
 count from the die's origin. The macros are 99 tiles tall, so both their
 edges lie on tile lines. A tile row that a macro's top edge cuts is blocked
 towards the row above in the router, which cut the cells and pins beside
@@ -508,6 +509,12 @@ stands one site in from the die's west and east edges, since the cells'
 n-well reaches 0.19 um past their outline and would otherwise lie outside
 the die at the row ends.
 
+The bank channels were 59.6 um wide until the early global route showed
+5,510 overflow over the north macros of columns 1 and 2, where the read
+words and the write port's wires find the channel beside them full. At
+87.2 um the same netlist overflowed by 116 (run record *Wider bank
+channels*).
+
 The plan sized the channel for 50% row utilization (a 276.7 um channel and
 bank channels of 38.9 um, a die of 2,380.5 x 1,686.4 um), which is 44% by
 the measure below. That floorplan does not route at this cell count. Early
@@ -517,9 +524,9 @@ channels and spilled across the macros beside them. The run record on the
 central channel (``runs/floorplan.rst``) has the steps and their figures.
 
 Utilization is measured as the standard-cell area over the core area less
-the macro footprints. The core is 4.456 mm2 and the macros take 2.845 mm2,
-which leaves 1.611 mm2 for cells. The synthesized cells (0.475 mm2 before
-scan) fill 29.5% of that (``make utilization``), against the plan's 44%. The strips hold no rows,
+the macro footprints. The core is 4.607 mm2 and the macros take 2.845 mm2,
+which leaves 1.762 mm2 for cells. The synthesized cells (0.475 mm2 before
+scan) fill 27.0% of that (``make utilization``), against the plan's 44%. The strips hold no rows,
 so the rows alone run at 33%. The flow limits global placement to 60%
 density, and to 51% where the ECOs will add logic: round the crossbar, in
 every bank channel, round the register file and at the input unit's charge

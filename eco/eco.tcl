@@ -2,9 +2,11 @@
 source [file join [file dirname [info script]] .. flow ophelia setup.tcl]
 source [file join $project_root flow lib flow.tcl]
 source [file join $project_root flow lib scan.tcl]
+source [file join $project_root flow route_lib.tcl]
 
 # ECO runs repeat exactly only at this thread count.
 set threads 4
+set route_passes 8
 set start_db $env(ECO_START)
 set netlist_script [file normalize $env(ECO_NETLIST)]
 set output_dir $env(ECO_OUTPUT)
@@ -312,6 +314,41 @@ proc clear_fill {cells margin} {
     return $count
 }
 
+# Cells off the macros
+# Repair puts its buffers along a net's Steiner tree, which can cross a
+# macro, and the legalizer finds no row within its reach there. Such a cell
+# moves to the nearest point 3 um outside the macro's halo first.
+proc off_macros {cells} {
+    set boxes {}
+    set halo [ord::microns_to_dbu 5]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set clear [ord::microns_to_dbu 3]
+    set moved 0
+    foreach inst $cells {
+        lassign [inst_center $inst] x y
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+            set options [list [list [expr {$x - $x1}] [expr {$x1 - $clear}] $y] \
+                [list [expr {$x2 - $x}] [expr {$x2 + $clear}] $y] \
+                [list [expr {$y - $y1}] $x [expr {$y1 - $clear}]] \
+                [list [expr {$y2 - $y}] $x [expr {$y2 + $clear}]]]
+            lassign [lindex [lsort -integer -index 0 $options] 0] gap x y
+            set master [$inst getMaster]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            incr moved
+            break
+        }
+    }
+    return $moved
+}
+
 # Legalization with the unchanged cells held
 # Cells of the start database and the fill left in place are LOCKED, so
 # that only new and resized cells move.
@@ -354,6 +391,7 @@ proc count_moved {} {
 
 # Placement of the new cells
 start_locations $new_cells
+puts "eco: [off_macros $new_cells] new cells moved off the macros"
 puts "eco: [clear_fill $new_cells [ord::microns_to_dbu 15]] fill cells cleared"
 legalize
 lassign [count_moved] moved resized
@@ -749,6 +787,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: repair adds [llength $repair_cells] cells"
+puts "eco: [off_macros $repair_cells] repair cells moved off the macros"
 puts "eco: [clear_fill $repair_cells [ord::microns_to_dbu 15]] fill cells cleared"
 legalize
 global_connect
@@ -813,13 +852,17 @@ puts "eco: [dict size $rerouted] nets to route again"
 global_route -end_incremental -allow_congestion
 set report_dir [file join $output_dir reports]
 file mkdir $report_dir
-detailed_route -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter $route_passes -verbose 1
+route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes
 
 # Antennas
+# Diodes need free sites, so the fill goes first and comes back at the end.
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
-    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
-    detailed_route -output_drc [file join $report_dir eco_drc.rpt] -droute_end_iter $route_passes -verbose 1
+    if {$round == 0} {
+        remove_fillers
+    }
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+    route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes
     incr round
 }
 check_antennas -report_file [file join $report_dir eco_antenna.rpt]

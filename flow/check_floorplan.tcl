@@ -86,8 +86,9 @@ if {[llength $macros] == 10} {
         lappend widths [um [expr {[lindex $edges $index] - [lindex $right_edges [expr {$index - 1}]]}]]
     }
     lappend widths [um [expr {[$die xMax] - [lindex $right_edges 4]}]]
-    set wide [lsearch -all [lmap width $widths {expr {$width > 80}}] 1]
-    expect {[llength $wide] == 1 && $wide in {2 3}} "one channel beside the centre must be about 100 um wide: $widths"
+    set widest [tcl::mathfunc::max {*}$widths]
+    set wide [lsearch -all [lmap width $widths {expr {$width > $widest - 5}}] 1]
+    expect {[llength $wide] == 1 && $wide in {2 3} && $widest >= 95} "one channel beside the centre must be the widest, about 100 um: $widths"
     foreach width $widths {
         expect {$width >= 35 && $width <= 110} "channel of $width um, expected 35 to 110"
     }

@@ -11,7 +11,7 @@ set macro_height 683.1
 # Variants
 # The floorplan attempts of the run records differ in these settings. The
 # default is the floorplan that the flow builds.
-set variant [expr {[info exists env(FLOORPLAN_VARIANT)] ? $env(FLOORPLAN_VARIANT) : "routable"}]
+set variant [expr {[info exists env(FLOORPLAN_VARIANT)] ? $env(FLOORPLAN_VARIANT) : "wide"}]
 set variants {
     banked   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions mouth bus_pin_span 60  pin_distance 1}
     channels {edge_channels {19.43 60.83} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions split bus_pin_span 60  pin_distance 1}
@@ -21,6 +21,8 @@ set variants {
     mouthn   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 read_flops 2 read_flop_rows north}
     pins     {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 46  pin_distance 0.92}
     busside  {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 64  pin_distance 1 bus_region 1}
+    wide     {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 bank_channel 87.16 min_rows 669}
+    wider    {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 bank_channel 114.76 min_rows 669}
     routed   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {1.38 1.36} mouth_guard 0  bank_regions none  bus_pin_span 160 pin_distance 2}
     flow     {edge_channels {33.23 33.23} register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
     fenced   {edge_channels {33.23 33.23} register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions sized bus_pin_span 160 pin_distance 2 fences {refine input}}
@@ -34,14 +36,17 @@ set mouth_banks {0 1 2 3 4 5 6 7}
 set mouth_density 0.62
 set read_flops 1
 set read_flop_rows {north south}
+set bank_channel 59.56
+set min_rows 594
 dict with variants $variant {}
 puts "floorplan: variant $variant"
 
-# The bank channels are three tiles wider than the plan's 38.86 um. Each
-# carries the write pins of the column to its west, the read pins of the
-# column to its east and the far-end address wires, and at 38.86 um the
-# global route spilled across the macros beside them.
-set bank_channel 59.56
+# Each bank channel carries the write pins of the column to its west, the
+# read pins of the column to its east and the far-end address wires. At the
+# plan's 38.86 um the global route spilled across the macros beside them,
+# and at 59.56 um it still overflowed by 5,510 over the north macros of
+# columns 1 and 2. The flow's channels are seven tiles wider than the plan's
+# (87.16 um), and the central channel keeps its 455.4 um (min_rows).
 lassign $edge_channels west_channel east_channel
 set channel_widths [list $west_channel $bank_channel $bank_channel $register_channel $bank_channel $east_channel]
 
@@ -92,7 +97,7 @@ set needed_height [expr {($cell_area / $row_utilization + $macro_area) / $die_wi
 set core_bottom $strip
 set south_macro_y [expr {ceil($core_bottom / $tile) * $tile}]
 if {$rows eq "utilization"} {
-    set core_height [expr {max(594 * 2.72, ceil($needed_height / 2.72) * 2.72)}]
+    set core_height [expr {max($min_rows * 2.72, ceil($needed_height / 2.72) * 2.72)}]
     set north_macro_y [expr {ceil(($core_bottom + $core_height - $macro_height) / $tile - 1e-6) * $tile}]
 } else {
     # The specification's outline: the tallest die within die_area_um2 of

@@ -8,22 +8,30 @@ row the hit-buffer column, the four bank columns and the vertical channels
 between them), each marker counted at its centre. With region names as
 arguments it also counts the nets named in those regions' markers by unit.
 
-The column edges are those of the floorplan variants with 40.13 um edge
-channels (routable and the variants derived from it); other outlines need
-their own edges. A report without markers, or a marker that cannot be read,
-is an error.
+The column edges follow from the channel widths, west to east, which are
+the flow's floorplan's unless MARKER_CHANNELS gives others (for the earlier
+routable floorplan, 40.13,59.56,59.56,100.96,59.56,40.13). A report without
+markers, or a marker that cannot be read, is an error.
 
     marker_regions.py REPORT ["north bank col 1" ...]
 """
 import collections
+import os
 import re
 import sys
 
 NORTH_BOTTOM = 1159.2   # lower edge of the north macros (um)
 SOUTH_TOP = 703.8       # upper edge of the south macros (um)
-COLUMNS = [(40.13, 456.67, "hit buffer"), (516.23, 932.77, "bank col 1"),
-           (992.33, 1408.87, "bank col 2"), (1509.83, 1926.37, "bank col 3"),
-           (1985.93, 2402.47, "bank col 4")]
+MACRO_WIDTH = 416.54
+CHANNELS = [float(width) for width in
+            os.environ.get("MARKER_CHANNELS", "40.13,87.16,87.16,100.96,87.16,40.13").split(",")]
+NAMES = ["hit buffer", "bank col 1", "bank col 2", "bank col 3", "bank col 4"]
+COLUMNS = []
+edge = 0.0
+for width, name in zip(CHANNELS[:5], NAMES):
+    edge += width
+    COLUMNS.append((edge, edge + MACRO_WIDTH, name))
+    edge += MACRO_WIDTH
 UNIT = re.compile(r"(g_bank\[\d\]\.u_bank/u_sram|g_bank\[\d\]|g_lane\[\d\]|g_hitbuf\[\d\]|u_\w+)")
 
 
