@@ -46,10 +46,15 @@ puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitan
 report_worst_slack -max
 report_worst_slack -min
 
-# Antennas are repaired after detailed routing. On the guides, the repair
-# placed 2,663 diodes and then spent over 20 minutes rerouting them in the
-# router's congestion loop, as repair_design does on a route that ends
-# with overflow.
+# Setup repair waits for the extracted parasitics of the repair stage. On
+# the routed wires of the wide floorplan, repair_timing in incremental mode
+# ran for over 25 minutes without ending its first iteration (-2.47 ns,
+# 87 endpoints).
+
+# Antennas are repaired after detailed routing. On the guides the repair
+# reroutes its diodes' nets in the router's congestion loop whenever the
+# route ends with overflow: over 20 minutes in the closure run, and over
+# 40 minutes without an end on the wide floorplan's route (197 overflow).
 
 save_stage $env(STAGE_OUTPUT)
 

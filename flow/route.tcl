@@ -21,10 +21,10 @@ proc drc_marker_count {path} {
 }
 
 # Detailed routing
-# With the global route's overflow, each pass over the whole die took about
-# eight minutes, so the router stops after eight passes, and the
-# violations that it leaves are the stage's figure.
-set route_passes 8
+# On the closure run's overflowing route each pass took about eight minutes
+# and the router stopped after eight. The wide floorplan's route leaves the
+# router far fewer, so it may take 24 passes, and it ends early once clean.
+set route_passes 24
 set antenna_rounds 0
 set round 0
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
@@ -35,11 +35,13 @@ odb::dbIntProperty_create [ord::get_db_block] route_markers $markers
 puts "route: $markers markers in the router's report"
 
 # Antennas
-# Diode repair needs an incremental global route, which stops on this
-# floorplan's congested route (GRT-0232, "Routing congestion too high",
-# after 2,925 diodes for 1,024 violations in the closure run), and the
-# detailed route was lost with it. So this stage saves the route first
-# and only reports antennas while the global route overflows.
+# Diode repair needs an incremental global route, which stopped on the
+# closure run's congested route (GRT-0232, "Routing congestion too high",
+# after 2,925 diodes for 1,024 violations) and took the detailed route with
+# it, and on the wide floorplan's route (197 overflow) the repair on the
+# guides ran for over 40 minutes in the router's congestion loop. So this
+# stage saves the route first and only reports antennas while the global
+# route ends with overflow.
 save_stage $env(STAGE_OUTPUT)
 check_antennas -report_file [file join $report_dir antenna.rpt]
 while {$antenna_rounds > 0 && [check_antennas] > 0 && $round < $antenna_rounds} {

@@ -44,9 +44,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The incremental routes stop as the routing stage's do, and antennas are
-# only reported while the global route overflows (see the routing stage).
-set route_passes 8
+# Incremental routes, and antennas only reported (see the routing stage)
+set route_passes 16
 set antenna_rounds 0
 
 # Cells and nets as they stand

@@ -307,6 +307,24 @@ extracted ones, except the last row, which is sign-off's.
      -
      - die 4,554,374 um2
      - ``bank_placement.rst``
+   * - bank channels 87.16 um (variant ``wide``, the flow's floorplan from commit ``977d3e6``)
+     - early global route
+     - -1.59
+     - -40.8
+     -
+     - 116
+     -
+     - die 4,708,760 um2
+     - ``bank_channels.rst``
+   * - bank channels 114.76 um (variant ``wider``)
+     - early global route
+     - -2.51
+     - -60.8
+     -
+     - 118
+     -
+     - die 4,863,145 um2
+     - ``bank_channels.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while
