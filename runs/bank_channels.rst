@@ -61,3 +61,81 @@ at the specified outline overflowed (run record *Floorplan attempts at the
 specified outline*), and this is the smallest change to the routed outline
 that we found whose early global route is nearly clean. Outlines between
 the two bank-channel widths 59.56 and 87.16 um were not tried.
+
+Global and detailed routing
+===========================
+
+The flow's stages then ran on the wide placement at their pinned thread
+counts (tree at four, global routing at eight, detailed routing at twelve),
+scripts of commit ``0274d11``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold (ns)
+     - Note
+   * - clock tree
+     - +0.22
+     - +0.10
+     - placement parasitics; clk 2.30 ns over all sinks, 0.91 ns over registers (``make clock-skew`` on the tree's database)
+   * - global route
+     - -2.31
+     - -1.23
+     - 197 overflow after 40 congestion iterations (met2 131, met4 36), 40.9% of the tracks
+   * - after two passes of electrical repair
+     - -2.47
+     - -1.05
+     - 3,528 slew and 60 capacitance violations left
+
+The worst path at global routing runs from the register file's
+``cone_sin[10]`` into the input unit. Its clock arrives at 5.26 ns at the
+launching flop and 3.75 ns at the capturing one, and the flop's output
+drives 0.70 pF with a 2.82 ns slew, so both the tree's spread and an
+unrepaired long net show on the routed wires that the placement estimate
+did not see.
+
+Two additions to the global-routing stage were tried and taken out again.
+Setup repair on the routed wires (``repair_timing`` between an incremental
+start and end) ran over 25 minutes inside its first iteration, and diode
+repair on the guides (``repair_antennas -iterations 5 -ratio_margin 30``)
+ran over 40 minutes in the router's congestion loop
+(``FastRouteCore::getCongestionNets`` under ``updateDirtyRoutes``, read
+from the running process), because the route still ends with overflow.
+
+Detailed routing converged much further than on the routable floorplan
+(run record *Closure run*: 5,185 after eight passes, here 2,229):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+     - 13
+     - 17
+     - 23
+   * - Violations
+     - 83,103
+     - 59,932
+     - 57,258
+     - 15,316
+     - 6,181
+     - 3,276
+     - 2,229
+     - 1,398
+     - 1,334
+     - 1,351
+
+The last passes no longer gain: the count sat between 1,334 and 1,546 from
+pass 14 on. The stage's last pass was still running when the session's
+time ran out, so its marker report, the antenna count, the repair stage,
+the finish stage, the GDS and the sign-off run of this database were not
+run, and the pending rows still quote the closure run of the routable
+floorplan.

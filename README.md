@@ -27,7 +27,13 @@ SIGNOFF OPEN, every failing check being a pending row. It is not a
 `make signoff` from a clean checkout: the flow's scripts have changed
 since that placement (the core inset, a flow-only false path, the repair
 stage's retry and guard, fill in the finish stage), and the committed flow
-has not yet been run through to GDS. Timing and power through the SRAMs rest on their typical-only Liberty
+has not yet been run through to GDS. Since commit `977d3e6` the flow's
+floorplan has 87.16 um bank channels and a die of 2,525.4 x 1,864.6 um
+(4,708,760 um2): its early global route overflows by 116 against 5,510,
+and its detailed route reached 1,351 violations after 23 passes, against
+5,185 after eight (run record *Wider bank channels*). That database has not
+been finished or signed off yet, so the table below still quotes the
+closure run. Timing and power through the SRAMs rest on their typical-only Liberty
 and are estimates.
 
 | Target | Specification | Measured | Where |
