@@ -849,10 +849,19 @@ dict for {net flag} $rerouted {
 puts "eco: [dict size $rerouted] nets to route again"
 
 # Incremental routing
+# The clock nets' wires are held: a pin without access point on one of them
+# stops the ECO rather than letting the retry reroute a clock net.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $rerouted $net]} {
+        lappend held_nets [$net getName]
+    }
+}
+puts "eco: [llength $held_nets] clock nets held"
 global_route -end_incremental -allow_congestion
 set report_dir [file join $output_dir reports]
 file mkdir $report_dir
-route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes
+route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes $held_nets
 
 # Antennas
 # Diodes need free sites, so the fill goes first and comes back at the end.
@@ -862,7 +871,7 @@ while {[check_antennas] > 0 && $round < 3} {
         remove_fillers
     }
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-    route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes
+    route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes $held_nets
     incr round
 }
 check_antennas -report_file [file join $report_dir eco_antenna.rpt]

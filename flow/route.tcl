@@ -22,9 +22,12 @@ proc drc_marker_count {path} {
 
 # Detailed routing
 # On the closure run's overflowing route each pass took about eight minutes
-# and the router stopped after eight. The wide floorplan's route leaves the
-# router far fewer, so it may take 24 passes, and it ends early once clean.
-set route_passes 24
+# and the router stopped after eight. On the wide floorplan's route (197
+# overflow) the first ten passes took 51 minutes and left 1,963 violations;
+# passes 11 to 14 took 55 minutes and left 1,365; passes 15 to 23 took about
+# two hours and left 1,351 (run record *Bank channels*). So it stops after
+# 14 passes, and it ends early once clean.
+set route_passes 14
 set antenna_rounds 0
 set round 0
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \

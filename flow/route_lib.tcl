@@ -6,7 +6,9 @@
 # clock pin ``clk0`` of the closure run, both in the repair stage and in a
 # further detailed route of the unrepaired database). The router names the pin only in its messages, so the
 # stage reads them, removes that net's wires as well and routes again.
-proc route_with_access_retries {report_file passes} {
+# A net whose wires must stay (an ECO holds the clock nets) is never
+# cleared: the route then stops with an error that names it.
+proc route_with_access_retries {report_file passes {held {}}} {
     set block [ord::get_db_block]
     for {set try 1} {$try <= 6} {incr try} {
         utl::teeStringBegin
@@ -27,6 +29,9 @@ proc route_with_access_retries {report_file passes} {
                 error "route: no instance for pin $pin"
             }
             set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net ne "NULL" && [lsearch -exact $held [$net getName]] >= 0} {
+                error "route: pin $pin has no access point, and its net [$net getName] is held"
+            }
             if {$net ne "NULL" && [$net getWire] ne "NULL"} {
                 puts "route: pin $pin has no access point, wires of [$net getName] removed"
                 odb::dbWire_destroy [$net getWire]

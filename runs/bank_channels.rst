@@ -134,8 +134,62 @@ Detailed routing converged much further than on the routable floorplan
      - 1,351
 
 The last passes no longer gain: the count sat between 1,334 and 1,546 from
-pass 14 on. The stage's last pass was still running when the session's
+pass 14 on. They were also the slow ones: passes 1 to 10 took 51 minutes of
+wall time, 11 to 14 took 55, and 15 to 23 about two hours. The routing
+stage therefore stops after 14 passes. The stage's last pass was still running when the session's
 time ran out, so its marker report, the antenna count, the repair stage,
 the finish stage, the GDS and the sign-off run of this database were not
 run, and the pending rows still quote the closure run of the routable
 floorplan.
+
+Where the global route overflows
+--------------------------------
+
+The stage's congestion report of the wide route (197 overflow) lists 338
+congested tile edges. Classified by the tile's position against the ten
+macros (script run by hand on the report, tile size 6.9 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Edges
+   * - inside a macro, first tile row at the channel edge of a south macro
+     - 52 (2 of them with capacity 1)
+   * - inside a macro, first tile row at the die edge of a north macro
+     - 41
+   * - inside a macro, first tile row at the channel edge of a north macro
+     - 17
+   * - inside a macro, first tile column at the east or west edge of a north macro
+     - 36
+   * - inside a macro, two or more tiles in
+     - 140
+   * - outside the macros, capacity 4 to 25
+     - 42
+   * - outside the macros, capacity 0
+     - 10
+
+284 of the 338 edges lie inside a macro, where the tiles have no capacity,
+and carry one wire each; 144 of them are in the first tile row or column
+inside a pin edge. The nets named on a sample of the south row's edges are
+the write clock gates' outputs and nets of the SRAM wrappers next to the
+pins. The macros stand rotated (R90 and MYR90), so the SRAM's met3 control
+pins (``clk0``, ``csb0``, ``web0``, seven ``addr0`` bits, and port 1's six)
+lie on the north and south edges, where met3 runs along the edge, and the
+met4 data pins on the east and west edges, where met4 runs along the edge
+too. The north and south edges lie on tile boundaries (multiples of 6.9 um
+in y), so each met3 pin falls in a tile that the macro covers completely;
+the east and west edges reach 1.3 um into their tiles. The 140 edges deeper
+inside were not traced net by net. The 42 congested edges outside the
+macros, with capacity, are the real congestion, at the mouths of the north
+channels (x 400 to 550 um and 900 to 1,050 um, y 1,100 to 1,200 um).
+
+A route with the tile grid's origin moved by 6.1 um in y (``global_route
+-grid_origin {0 6100}``, so that the macros' channel edges of the south row
+and the die edges of the north row reach only 0.8 um into their tiles) had
+280 overflow, not fewer, and the same classes (the report's boxes stay on
+the unshifted grid). The grid origin is therefore not the remedy, and the
+flow keeps the default. Left for the next floorplan attempt: macro
+orientations that put the met3 pins on edges across their layer's
+direction, or an access channel that the placement keeps free beside each
+pin edge.
