@@ -184,6 +184,37 @@ inside were not traced net by net. The 42 congested edges outside the
 macros, with capacity, are the real congestion, at the mouths of the north
 channels (x 400 to 550 um and 900 to 1,050 um, y 1,100 to 1,200 um).
 
+At early global routing (on the placed database, 116 overflow) the same
+classes dominate: 59 overflow edges in the first tile row inside the south
+row's channel edges, 32 inside the north row's die edges, and 19 outside
+the macros. Both rows thus overflow at their macros' top edges and hardly
+at their bottom edges, although the pins of both lie within 1.06 um of an
+edge on a tile line; the cause of that asymmetry was not found.
+
+Scratch routes on the wide placement tested the alignment (global route
+only, same reserves, one thread each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow
+   * - none (the early global route of the flow)
+     - 116
+   * - every macro 0.8 um higher, cells unchanged
+     - 338
+   * - every macro 0.8 um lower, cells unchanged
+     - 148
+   * - the CUGR router (``global_route -use_cugr``)
+     - 61,023 (and 452 pins reported hard to access)
+   * - the AHB pins within 46 um of the register channel's middle at
+       0.92 um spacing (variant ``widepins``, floorplan and placement at
+       three threads)
+     - 120 (wire length 4.71 against 4.89 m)
+
+The tile-aligned macros stay the best of these, and the overflow left at
+early global routing is nearly all at the macros' pin edges.
+
 A route with the tile grid's origin moved by 6.1 um in y (``global_route
 -grid_origin {0 6100}``, so that the macros' channel edges of the south row
 and the die edges of the north row reach only 0.8 um into their tiles) had
