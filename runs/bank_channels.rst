@@ -224,3 +224,147 @@ flow keeps the default. Left for the next floorplan attempt: macro
 orientations that put the met3 pins on edges across their layer's
 direction, or an access channel that the placement keeps free beside each
 pin edge.
+
+Macro pin rows
+--------------
+
+The router's pin positions (``grt::write_pin_locations`` after a short
+global route of the wide placement) put every SRAM pin in the tile of its
+centre: the met3 control pins of the north row at y 1,162.65 um (bottom
+edge) and 1,838.85 um (top edge), of the south row at 24.15 and 700.35 um,
+all in tile rows that the macro covers. The overflow sits only at the top
+edges' rows, and the congestion report shows it on the edges from those
+rows to the row above. That fits a router that reduces, for every tile row
+that a macro's blockage touches, the capacity towards the row above: the
+top edge's pin row then loses its way out, while the bottom edge's pin row
+keeps the edge from the row below, which no blockage touches. The SRAM's
+met1 and met2 blockage stops 0.62 um inside its outline and its met3 pins
+reach 1.06 um in (centres 0.53 um in), so a top edge between 0.53 and
+0.62 um above a tile line leaves the pins' row untouched by the blockage.
+
+Scratch routes of the wide placement with every macro moved up (global
+route only, 50 congestion iterations, one thread each, cells unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros moved up by
+     - Overflow
+   * - 0 (on tile lines)
+     - 116
+   * - 0.55 um
+     - 35
+   * - 0.575 um
+     - 26
+   * - 0.60 um
+     - 41
+   * - 0.8 um
+     - 338
+   * - -0.8 um
+     - 148
+
+At 0.575 um the 26 left are the mouths of the first two north channels
+(x 455 to 1,030 um, y 1,159 to 1,200 um, capacity 9 to 19, one over each)
+and one edge of the AHB pins' wires above bank 1's north-east corner
+(capacity 23).
+
+The lift then went into the floorplan, and the placement stage ran on it
+(floorplan and placement at four threads, early global route as in the
+flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change against ``wide``
+     - Early global route overflow
+     - Inside banks 0 and 1
+   * - ``wide``
+     - none
+     - 116
+     - 13
+   * - ``lifted``
+     - lift before the rows are cut, AHB pins within 46 um at 0.92 um
+     - 305 (setup -2.73 ns)
+     - 297
+   * - ``liftonly``
+     - lift before the rows are cut
+     - 914 (setup -3.20 ns)
+     - 791
+   * - ``liftrows``
+     - lift after the rows are cut, before the supply grid
+     - 752
+     - 681
+   * - ``liftbus``
+     - as ``lifted``, with the bridge and register file in the register
+       channel's north part
+     - global placement did not converge (overflow 0.44 to 0.51 from
+       iteration 3,400 to 5,750, wire length 1.1e8 um); stopped
+     -
+
+The rows came out the same in ``wide``, ``lifted`` and ``liftrows`` (3,201 rows, 618,575 um), so the
+lift changes only the macros' and the grid's positions (and, in the two
+variants that lift before the cut, the regions' edges), by 0.575 um. Yet
+each placement on a lifted floorplan brought back the crossing of the
+north macros of columns 1 and 2: in ``lifted`` the worst nets are bank 1's
+repair buffers ``wire27345`` to ``wire27346`` (x 1,041 to 1,468 um, across
+the macro from its ``dout1`` side to its ``din0`` side) and bank 0's
+``din0[11]`` net; in ``liftonly`` the bridge's nets, ``core_rst_n``,
+``ahb_rdata`` and ``cone_sin``. The units' spread is alike in ``wide`` and
+``liftonly`` (register file median x 886 and 916 um, y 1,137 and 1,145 um),
+so the difference lies in single long nets, not in where a unit lands.
+The placement of this netlist therefore does not hold the nets that
+cross banks 0 and 1: the wide floorplan's 116 is one outcome of a
+placement that a 0.575 um change of the macros turns into 305 to 914.
+The flow keeps the ``wide`` floorplan (its floorplan database compares
+equal to that of commit ``f1367e1``: macros, pins, rows and supply wires),
+and the lift waits for a placement that keeps those nets off the macros.
+
+Router violations at the macros' met4 pin edges
+-----------------------------------------------
+
+The routing stage of commit ``1aeb641`` (14 passes, twelve threads) on the
+wide floorplan's global route repeated the first passes' counts of the
+23-pass run exactly and ended with 1,356 violations (the 23-pass run:
+1,351); 784 nets break an antenna rule in its antenna check. Classified by
+position (``scripts/phys/marker_edges.py`` on the router's report, a marker
+within 3 um of a macro's outline counted at that edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Type and layer
+     - Markers
+   * - macro west edges (``dout1``)
+     - met4 spacing, short
+     - 435, 74
+   * - macro east edges (``din0``, ``dout0``)
+     - met4 spacing, short
+     - 431, 160
+   * - macro east and west edges
+     - met3 spacing, short
+     - 139, 53
+   * - logic
+     - met1 to met3 spacing and short, mcon cut spacing
+     - 64
+
+1,292 of the 1,356 lie on the macros' east and west edges, and 1,123 name
+a macro or one of its pins. Most of them lie 0.47 to 0.65 um inside the
+outline.
+The turned SRAM's met4 pins there are stubs 1.06 um deep and 0.38 um tall
+along an edge that runs parallel to met4, and the SRAM's met4 blockage
+between the pins begins 0.62 um inside. Every column's west edge stands
+at 0.11 or 0.57 um past a 0.92 um met4 track (columns alternate, since
+the column pitches of 503.7 and 517.5 um are 547.5 and 562.5 tracks), so the one met4 track that
+crosses each pin lies 0.35 um inside the west edge, or 0.81 um; the
+macro is 416.54 um wide (0.70 um past a whole number of tracks), which
+puts the east edges' track at 0.35 or 0.81 um too. A wire or via on a
+track 0.35 um inside ends 0.50 um inside, 0.12 um from the blockage
+against the 0.30 um rule; at 0.81 um it runs through the blockage's row.
+The marker depths fit the first case. A track between the edge and
+0.17 um inside would keep the rule, but with the macro's width no column
+position gives both edges such a track. This, rather than the remaining
+global-route overflow, is what holds the router at about 1,350, and it
+points at the macros' orientation: turned, both the met3 control pins
+and the met4 data pins lie along their layer's direction.

@@ -23,6 +23,10 @@ set variants {
     busside  {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 64  pin_distance 1 bus_region 1}
     wide     {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 bank_channel 87.16 min_rows 669}
     wider    {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 bank_channel 114.76 min_rows 669}
+    lifted   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 46  pin_distance 0.92 bank_channel 87.16 min_rows 669 macro_lift 0.575 lift_at rows}
+    liftonly {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 bank_channel 87.16 min_rows 669 macro_lift 0.575 lift_at rows}
+    liftrows {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2 bank_channel 87.16 min_rows 669 macro_lift 0.575}
+    liftbus  {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 46  pin_distance 0.92 bank_channel 87.16 min_rows 669 macro_lift 0.575 bus_region 1}
     widepins {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 46  pin_distance 0.92 bank_channel 87.16 min_rows 669}
     routed   {edge_channels {40.13 40.13} register_channel 100.96 rows utilization hitbuf_column 0 halo {1.38 1.36} mouth_guard 0  bank_regions none  bus_pin_span 160 pin_distance 2}
     flow     {edge_channels {33.23 33.23} register_channel 59.56  rows area        hitbuf_column 4 halo {4.14 2.72} mouth_guard 20 bank_regions none  bus_pin_span 160 pin_distance 2}
@@ -39,6 +43,8 @@ set read_flops 1
 set read_flop_rows {north south}
 set bank_channel 59.56
 set min_rows 594
+set macro_lift 0.0
+set lift_at grid
 dict with variants $variant {}
 puts "floorplan: variant $variant"
 
@@ -90,21 +96,33 @@ foreach inst [[ord::get_db_block] getInsts] {
 # core starts on the row line 1.66 um below the first tile line of the
 # south macros and ends on the first row line above the north macros'
 # top edge. Both gaps are narrower than a row and hold no cells.
+#
+# The router blocks every tile row that a macro's met1 and met2 blockage
+# touches towards the row above, and it connects a macro pin in the tile
+# of the pin's centre. The SRAM's blockage on met1 and met2 stops 0.62 um
+# inside its outline and the met3 control pins reach 1.06 um in, so with
+# the top edge on a tile line the top edge's pins lay in a row blocked
+# towards the channel: 91 of the wide floorplan's 116 overflow at early
+# global routing lay there. Lifted by 0.575 um, the top edge's blockage
+# ends below a tile line and its pins' centres lie above it, in a row open
+# towards the channel; the bottom edge's pins keep their row open towards
+# the row below (run record *Bank channels*, Macro pin rows).
 set row_utilization 0.33
 set tile 6.9
 set strip 19.04
 set macro_area [expr {10 * $macro_width * $macro_height}]
 set needed_height [expr {($cell_area / $row_utilization + $macro_area) / $die_width}]
 set core_bottom $strip
-set south_macro_y [expr {ceil($core_bottom / $tile) * $tile}]
+set row_lift [expr {$lift_at eq "rows" ? $macro_lift : 0.0}]
+set south_macro_y [expr {ceil($core_bottom / $tile) * $tile + $row_lift}]
 if {$rows eq "utilization"} {
     set core_height [expr {max($min_rows * 2.72, ceil($needed_height / 2.72) * 2.72)}]
-    set north_macro_y [expr {ceil(($core_bottom + $core_height - $macro_height) / $tile - 1e-6) * $tile}]
+    set north_macro_y [expr {ceil(($core_bottom + $core_height - $macro_height) / $tile - 1e-6) * $tile + $row_lift}]
 } else {
     # The specification's outline: the tallest die within die_area_um2 of
     # the locked limits
     set die_area_limit 4030000.0
-    set north_macro_y [expr {floor(($die_area_limit / $die_width - 2 * $strip - $macro_height) / $tile) * $tile}]
+    set north_macro_y [expr {floor(($die_area_limit / $die_width - 2 * $strip - $macro_height) / $tile) * $tile + $row_lift}]
 }
 set row_count [expr {int(ceil(($north_macro_y + $macro_height - $core_bottom) / 2.72 - 1e-6))}]
 set core_top [expr {round(($core_bottom + $row_count * 2.72) * 1000) / 1000.0}]
@@ -161,6 +179,19 @@ make_tracks
 
 # Rows beside the macros
 cut_rows -halo_width_x [lindex $halo 0] -halo_width_y [lindex $halo 1]
+
+# Macro lift (see Rows and strips): after the rows are cut, so that the rows
+# stay those of the macros on tile lines (a lift before the cut costs the
+# row above each south macro), and before the supply grid, which connects
+# to the macros' supply bars where they stand.
+if {$lift_at eq "grid" && $macro_lift != 0.0} {
+    foreach inst $macro_instances {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + [ord::microns_to_dbu $macro_lift]}]
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Regions
 set central_bottom [expr {$south_macro_y + $macro_height}]

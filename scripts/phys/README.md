@@ -132,3 +132,14 @@ wrapper apart. The column edges are those of the routable floorplan and
 the variants derived from it. It is a report, not a check: it exits
 non-zero only when the report has no markers or a marker it cannot read
 (seen on a file without markers).
+
+## Router markers at the macro edges
+
+`scripts/phys/marker_edges.py REPORT` (Python, no OpenROAD) sorts the
+detailed router's markers (`route_drc.rpt` of the routing stage) by type,
+layer and position: at the west, east, south or north edge of the macro
+whose outline a marker lies within 3 um of, over a macro, or in the logic,
+and counts the markers that name a macro or its pins. The macro outlines
+are those of the `wide` floorplan. It is a report, not a check: it exits
+non-zero only when the report has no markers or a marker without a box
+(seen on a one-marker file without its box).
