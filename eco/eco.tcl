@@ -56,7 +56,9 @@ proc q_net {name} {
 }
 
 # A register's output as another unit takes it, behind the buffers that
-# repair put on the way, so that new loads join the wire near that unit
+# repair put on the way (any buffer or delay cell, clkbuf included: repair
+# at placement buffers with clkbuf_16), so that new loads join the wire near
+# that unit
 proc q_net_in {name unit} {
     set nets [list [q_net $name]]
     for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -67,7 +69,7 @@ proc q_net_in {name unit} {
             if {[string first "$unit/" [plain_name [$inst getName]]] == 0} {
                 return $net
             }
-            if {[regexp {__(buf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+            if {[regexp {__(buf|clkbuf|bufbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
                 lappend nets [pin_net $inst X]
             }
         }

@@ -325,6 +325,60 @@ extracted ones, except the last row, which is sign-off's.
      -
      - die 4,863,145 um2
      - ``bank_channels.rst``
+   * - detailed route, variant ``wide``, 14 passes (commit ``1aeb641``)
+     - detailed route
+     -
+     -
+     -
+     - 197 at the global-routing stage
+     - 1,356 router markers (1,292 at the macros' east and west edges)
+     - die 4,708,760 um2
+     - ``bank_channels.rst``
+   * - AHB pins within 46 um at 0.92 um (variant ``widepins``, three threads)
+     - early global route
+     - -1.81
+     - -5.1
+     -
+     - 120
+     -
+     - die 4,708,760 um2
+     - ``bank_channels.rst``
+   * - macros lifted 0.575 um and narrow AHB pins (variant ``lifted``)
+     - early global route
+     - -2.73
+     - -90.2
+     -
+     - 305
+     -
+     - die 4,708,760 um2
+     - ``bank_channels.rst``
+   * - macros lifted 0.575 um before the rows (variant ``liftonly``)
+     - early global route
+     - -3.20
+     - -133.4
+     -
+     - 914
+     -
+     - die 4,708,760 um2
+     - ``bank_channels.rst``
+   * - macros lifted 0.575 um after the rows (variant ``liftrows``)
+     - early global route
+     - -3.50
+     - -101.1
+     -
+     - 752
+     -
+     - die 4,708,760 um2
+     - ``bank_channels.rst``
+   * - ``lifted`` with the bus units in the register channel (variant ``liftbus``)
+     - global placement, not converged
+     -
+     -
+     -
+     -
+     -
+     - die 4,708,760 um2
+     - ``bank_channels.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while
