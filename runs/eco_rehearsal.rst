@@ -49,6 +49,21 @@ routing stage at 14 passes, 1,356 markers), stopped after the repair
   setup slack of +5.98 ns and a worst hold slack of +0.10 ns on placement
   estimates.
 
-Not rehearsed yet: ECO 1's routing, diodes, fill and GDS on this base, ECO
-2 at all (it starts from ECO 1's final database), ``make eco-frozen`` on an
-ECO's result, and both ECO sign-off configurations.
+ECO 2 then ran on that rehearsal's repaired database
+(``eco_repair.odb``, unrouted, so again stopped after the repair): the
+netlist change added 156 cells (the 12-bit ``CLIP`` register as 12
+``sdfstp_1`` scan flops with set, 36 mux2, 34 a21o, 24 nor2b, 22 xnor2, 17
+and2 and smaller counts) and removed none; 44 new cells were moved off the
+macros before legalization, and placement moved no cell of its start
+database. Each new flop joined the nearest leaf of its clock
+(``clknet_leaf_43_clk_regs`` and its neighbours, 5 to 26 um from the leaf
+buffer) and a scan chain behind the nearest flop of its clock; 42 scan
+pins were rewired and the chains came out at 1,023 or 1,024 flops (one
+apart). Repair on 250 nets added 62 cells (22 moved off the macros); in
+all 218 cells added, one cell of the start database moved or removed, one
+resized. The 108 endpoints of the change had +4.72 ns of setup slack and
++0.12 ns of hold slack on placement estimates.
+
+Not rehearsed yet: either ECO's routing, diodes, fill and GDS on this
+base, ECO 2 from a routed ECO 1 database, ``make eco-frozen`` on an ECO's
+result, and both ECO sign-off configurations.
