@@ -368,3 +368,74 @@ position gives both edges such a track. This, rather than the remaining
 global-route overflow, is what holds the router at about 1,350, and it
 points at the macros' orientation: turned, both the met3 control pins
 and the met4 data pins lie along their layer's direction.
+
+Full sign-off of the wide floorplan's route
+-------------------------------------------
+
+The finish stage (fill, extraction, at four threads), the GDS stream and a
+full sign-off run (``signoff run signoff/ophelia.toml -D
+build=build/ophelia_wide_norep -j 4 --record``) ran on that 14-pass route
+*without* the repair stage, scripts of commit ``dd67678``: the repair stage
+was still in its detailed route. This is the run that ``runs/signoff.csv``
+now records. It is not a ``make signoff`` from a clean checkout, whose
+finish stage would start from the repair stage's output.
+
+.. image:: wide/layout.png
+   :alt: Routed wide floorplan: ten macros in five columns, 87.16 um bank channels
+
+``SIGNOFF OPEN``: 22 checks passed (lock, design, size, structure, equiv,
+placement, grid, crossings, bench, parasitics, corners, power, macros,
+coverage, ir, exceptions, constrained, sdc, gatesim, rtl, mutants,
+faults), eight open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Wide route, no repair stage
+     - Closure run (routable floorplan)
+   * - routing
+     - 1,292 violations in sign-off's router check (met4 866 spacing and
+       234 shorts, met3 123 spacing and 29 shorts, met1 24 and 8, met2 6
+       and 1, one mcon), 26 shorts between nets
+     - 5,143
+   * - drc
+     - 213 markers (168 m4.2, 21 m1.2, 17 m3.2, 4 m2.2, one each of ct.2,
+       m4.7, npc.2)
+     - 2,432
+   * - lvs
+     - 26 shorts; no opens, no faults at the macros' edges
+     - 2,931 faults at the macros' edges, 62 shorts
+   * - antenna
+     - 784 nets (worst ``ahb_clk`` on met4, ratio 2,607 against 400)
+     - 913
+   * - slack
+     - setup -3.36 ns at ss (89 endpoints, ``u_regs/cone_sin[10]`` to the
+       input unit's ``tree_carry[17]``); hold -1.36 ns at ss in func (bank 0's
+       ``modify_word[8]`` to its macro's ``addr0[8]``), -1.82 ns in shift
+       (the bridge's request toggle into its synchronizer); removal -0.79 ns
+       in shift from ``rst_n``
+     - -3.58, -0.65, -0.88, -0.11 ns
+   * - electrical
+     - 3,861 slew pins at ss (worst 7.53 ns), 49 capacitance pins (worst
+       ``cone_sin[10]``, 703 fF against 365 fF)
+     - 3,958 and 74
+   * - clocks
+     - port skew of ``clk`` 1.92 ns at ss (6 of 198 port registers over
+       0.5 ns), clock-pin slew 2,028 ps at tt on 58 pins
+     - 1.05 ns, 2,364 ps on 128 pins
+   * - goals
+     - ``die_area_um2`` 4,708,760 against 4,030,000;
+       ``bench_max_cycles_per_hit`` 32.357 against 32
+     - 4,554,374; 32.357
+
+Drop 0.30% (VGND, 5.35 mV), power 87.9 mW at tt on the workload, wire
+length 4.04 m, coverage 100% of 1,427 lines and 796 branches.
+
+The router's markers and the DRC markers now lie at the macros' east and
+west edges (section above); the faults at the macros' edges that LVS found
+on the closure run are gone, since no wire now crosses a macro. Timing and
+slew are those of an unrepaired route: the repair stage on this route's
+extracted parasitics took setup from -3.13 to -1.29 ns and hold from -1.31
+to +0.05 ns in its own estimate before its incremental route, which had
+reached 1,314 markers after 12 of 16 passes when this record was written.
