@@ -387,3 +387,31 @@ their ``+test`` argument.
      - The fault builds into the run's own ``$build``; it is caught on the
        closure run's database.
      - sign-off ``faults`` on ``build/ophelia_routable``
+   * - 44
+     - The routing stage allowed 24 detailed-route passes; on the wide
+       floorplan passes 15 to 23 took about two hours and took the count
+       from 1,365 to 1,351, so the stage used most of a session.
+     - minor
+     - The stage stops after 14 passes. The same route then ended at
+       1,356 markers, the first passes' counts repeating exactly.
+     - routing stage of commit ``1aeb641``, run record *Bank channels*
+   * - 45
+     - The repair stage's retry on a pin without access point removes the
+       wires of the net that the router names; in an ECO that net was bank
+       0's gated write clock, whose wires an ECO must hold.
+     - major
+     - The retry takes a list of held nets and stops with an error naming
+       the net when the router names one of them; the ECO passes every
+       clock net that it does not reroute.
+     - not yet met: the ECO rehearsal on the wide route stopped after
+       repair, before routing (run record *ECO rehearsals*)
+   * - 46
+     - ECO 1's netlist script reaches a register's value in another unit by
+       following buffers from its output, but followed only ``buf``,
+       ``dlygate`` and ``dlymetal`` cells; on the wide route
+       ``u_ahb/request_addr[0]`` reaches the register file through a
+       ``clkbuf_16`` from placement repair, and the ECO stopped.
+     - major
+     - The walk follows every buffer and delay cell, ``clkbuf`` and
+       ``bufbuf`` included. ECO 1 and then ECO 2 ran through their repair.
+     - ECO rehearsals on the wide route, run record *ECO rehearsals*
