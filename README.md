@@ -50,8 +50,8 @@ rest on their typical-only Liberty and are estimates.
 | Coverage | 90% of lines and branches | 100% of 1,427 lines and of 796 branches, one exclusion | `signoff`, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff`, mutants |
 | Planted faults | each caught | 2 of 2 | `signoff`, faults |
-| Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops (floorplan check); `make scan-sim` not run on this database | `make scan-sim` |
-| No unknown control output after reset | | not run on this database (passed on the closure run's) | `make xcheck` |
+| Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` on the wide run's final netlist |
+| No unknown control output after reset | | passes, 24,368 checks | `make xcheck` on the wide run's final netlist |
 | Clock skew | within the port budgets | port skew of `clk` at ss 1.92 ns against 0.5 ns; clock-pin slew 2,028 ps at tt on 58 pins; over all sinks on extracted parasitics `clk` 4.40 ns and `ahb_clk` 0.56 ns (2.30 ns for `clk` on the tree's placement estimate) | `signoff`, clocks; `make clock-skew` |
 
 ## Documents
@@ -113,9 +113,8 @@ in `runs/signoff.csv`: SIGNOFF OPEN, with 22 checks passed (among them the
 bench on RTL and on the final netlist, equivalence, the netlist against the
 RTL, crossings, coverage, mutants, planted faults, drop, power and the
 constraints) and every failing check pending. The project's own checks on
-that database: the floorplan and pin check passes; utilization, cell count
-and clock skew fail; scan shift and the four-state reset simulation were
-not run on it. Each of those checks is seen to fail on a bad input. The
+that database: scan shift, the four-state reset simulation and the
+floorplan and pin check pass; utilization, cell count and clock skew fail. Each of those checks is seen to fail on a bad input. The
 sign-off timing is flat timing of the whole layout, since the block has one
 level. The committed flow has not been run from a clean checkout to GDS;
 CI runs it through placement with the floorplan check and the early
