@@ -437,5 +437,50 @@ west edges (section above); the faults at the macros' edges that LVS found
 on the closure run are gone, since no wire now crosses a macro. Timing and
 slew are those of an unrepaired route: the repair stage on this route's
 extracted parasitics took setup from -3.13 to -1.29 ns and hold from -1.31
-to +0.05 ns in its own estimate before its incremental route, which had
-reached 1,314 markers after 12 of 16 passes when this record was written.
+to +0.05 ns in its own estimate before its incremental route.
+
+Repair stage on the wide route
+------------------------------
+
+The repair stage (``flow/route_repair.tcl``, ten threads, scripts of
+commit ``1aeb641``) then ended: 743 cells resized and 24 buffers added by
+electrical repair, 253 resized, 9 cloned and 128 pin swaps by setup repair,
+219 hold buffers; its incremental route of 2,710 nets took 16 passes to
+1,296 markers, fewer than its input's 1,356, so the stage kept it. The
+finish stage (eight threads) and the GDS followed, and a partial sign-off
+run (``--only parasitics,slack,electrical,clocks``, not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without the repair stage
+     - With the repair stage
+   * - setup at ss
+     - -3.36 ns, 89 endpoints
+     - -4.05 ns, 133 endpoints (``cone_sin[10]`` to ``tree_carry[18]``)
+   * - hold in func
+     - -1.36 ns at ss, -0.54 ns at ff
+     - passes at ss; -0.07 ns at tt (2 endpoints), -0.004 ns at ff (1)
+   * - hold in shift at ss
+     - -1.82 ns, 166 endpoints
+     - -1.79 ns, 68 endpoints (the bridge's request toggle into its
+       synchronizer)
+   * - removal in shift at ss
+     - -0.79 ns
+     - -0.87 ns
+   * - slew and capacitance at ss
+     - 3,861 and 49 pins
+     - 2,439 and 61 pins
+   * - ``clk`` port skew at ss, clock-pin slew at tt
+     - 1.92 ns, 2,028 ps on 58 pins
+     - 1.87 ns, 1,986 ps on 74 pins
+
+``make clock-skew`` on the repaired database: ``clk`` 4.40 ns over all
+sinks (2.92 ns over registers), ``ahb_clk`` 0.57 ns; ``make cell-count``
+68,049 logic cells. Setup got worse on sign-off's parasitics while the
+repair's own estimate had improved it to -1.29 ns: the repair judges the
+nets it changes from placement estimates (EST-0027), and the worst path's
+0.70 pF register-file nets are routed long after it. Hold in the
+functional mode is nearly closed. Not yet traced: which of the repair's
+changes cost the 0.7 ns on the worst path.

@@ -139,8 +139,11 @@ Open, each listed in `signoff/pending` with its figure:
   at ss (the register file's cone constants into the input unit, 0.70 pF
   nets), hold -1.82 ns in shift, removal -0.79 ns from `rst_n`, 3,861 slew
   and 49 capacitance violations. The repair stage on this route took setup
-  to -1.29 ns and hold to +0.05 ns in its own estimate; its incremental
-  route was still running at this record.
+  to -1.29 ns and hold to +0.05 ns in its own estimate, and routed to
+  1,296 markers; sign-off's timing checks on its result (a partial run,
+  not recorded) read setup -4.05 ns, functional hold within 0.07 ns of
+  closed, shift hold -1.79 ns and 2,439 slew pins (run record *Bank
+  channels*, Repair stage on the wide route).
 - Clocks: on extracted parasitics `clk` spreads over 4.40 ns (2.98 ns over
   registers) and `ahb_clk` over 0.56 ns; port skew and clock-pin slew fail.
 - The specified outline (at most 4,030,000 um2, 44%) overflowed at early
