@@ -479,8 +479,8 @@ run (``--only parasitics,slack,electrical,clocks``, not recorded):
 ``make clock-skew`` on the repaired database: ``clk`` 4.40 ns over all
 sinks (2.92 ns over registers), ``ahb_clk`` 0.57 ns; ``make cell-count``
 68,049 logic cells. Setup got worse on sign-off's parasitics while the
-repair's own estimate had improved it to -1.29 ns: the repair judges the
-nets it changes from placement estimates (EST-0027), and the worst path's
-0.70 pF register-file nets are routed long after it. Hold in the
-functional mode is nearly closed. Not yet traced: which of the repair's
-changes cost the 0.7 ns on the worst path.
+repair's own estimate had improved it to -1.29 ns. The repair judges the
+nets it changes from placement estimates (EST-0027), which is a likely
+cause of the gap but was not traced, nor which of the repair's changes
+cost the 0.7 ns on the worst path. Hold in the functional mode is nearly
+closed.
