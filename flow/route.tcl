@@ -8,6 +8,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir
 
+# Met4 tracks at the macros' pin edges (see flow/ophelia/tracks.tcl). The
+# global route does not depend on them, so they are laid here, ahead of the
+# detailed router, which places its pin accesses on them.
+source [file join [file dirname [info script]] ophelia tracks.tcl]
+macro_edge_tracks $sram_master
+
 # Markers in the detailed router's DRC report
 # (kept here rather than in flow/lib, whose change would rerun every stage)
 proc drc_marker_count {path} {

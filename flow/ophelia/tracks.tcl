@@ -1,0 +1,110 @@
+# Ophelia-RFIT met4 tracks at the macros' pin edges
+#
+# Turned R90, each SRAM's met4 data and address pins are stubs 1.06 um deep
+# and 0.38 um tall on its west and east edges. The macro's met3 and met4
+# blockages begin 0.62 um inside the outline, so the via that reaches a pin
+# from met3 keeps the 0.30 um spacing only if its centre lies within about
+# 0.16 um of the edge. The router places that via on a met4 track. With one
+# track pattern across the die, the macro's width (416.54 um, 0.70 um past
+# a whole number of 0.92 um pitches) puts the track across the pins 0.35 or
+# 0.81 um inside the edge, and 1,292 of the wide floorplan's 1,356 router
+# markers lay there (run record *Bank channels*, Router violations at the
+# macros' met4 pin edges).
+#
+# So met4 gets one track pattern for each stretch between the middles of
+# two neighbouring macro columns, phased so that a track lies
+# macro_edge_track_depth inside both macro edges that the stretch holds.
+# A channel between two macros allows this only if its width leaves both
+# depths within the window below; the procedure stops otherwise. Over the
+# macros' middles, where the macro blocks met4, two patterns meet at least
+# one pitch apart. The non-preferred (y) pattern stays as make_tracks made
+# it. Global routing reads the first pattern's pitch, which is unchanged.
+set macro_edge_track_window {0.05 0.17}
+
+proc macro_edge_tracks {master_name} {
+    global macro_edge_track_window
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer met4]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "tracks: no met4 track grid"
+    }
+    if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+        error "tracks: met4 has [$grid getNumGridPatternsX] x and [$grid getNumGridPatternsY] y patterns, expected one each"
+    }
+    lassign [$grid getGridPatternX 0] x_origin x_count pitch
+    lassign [$grid getGridPatternY 0] y_origin y_count y_pitch
+    set die [$block getDieArea]
+    set die_left [$die xMin]
+    set die_right [$die xMax]
+
+    # Macro columns, west to east, as x ranges in database units
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+    }
+    set columns [lsort -unique -index 0 -integer $columns]
+    if {[llength $columns] == 0} {
+        error "tracks: no instance of $master_name"
+    }
+    foreach column $columns {
+        lassign $column left right
+        foreach other $columns {
+            if {$other ne $column && [lindex $other 0] < $right && [lindex $other 1] > $left} {
+                error "tracks: macro columns $column and $other overlap in x"
+            }
+        }
+    }
+
+    # Stretches: die edge or macro middle to the next macro middle or die edge
+    lassign $macro_edge_track_window low high
+    set low [ord::microns_to_dbu $low]
+    set high [ord::microns_to_dbu $high]
+    set patterns {}
+    set stretch_left $die_left
+    for {set index 0} {$index <= [llength $columns]} {incr index} {
+        set west_macro [expr {$index > 0 ? [lindex $columns [expr {$index - 1}]] : {}}]
+        set east_macro [expr {$index < [llength $columns] ? [lindex $columns $index] : {}}]
+        set stretch_right [expr {$east_macro eq {} ? $die_right : ([lindex $east_macro 0] + [lindex $east_macro 1]) / 2}]
+        if {$west_macro ne {} && $east_macro ne {}} {
+            # Both depths add up to the channel's shortfall from a whole
+            # number of pitches; half each.
+            set channel [expr {[lindex $east_macro 0] - [lindex $west_macro 1]}]
+            set sum [expr {(-$channel) % $pitch}]
+            set west_depth [expr {$sum / 2}]
+            set east_depth [expr {$sum - $west_depth}]
+            if {$west_depth < $low || $east_depth > $high} {
+                error [format "tracks: the channel of %.3f um at x %.3f leaves edge depths %.3f and %.3f um, outside %s" \
+                    [ord::dbu_to_microns $channel] [ord::dbu_to_microns [lindex $west_macro 1]] \
+                    [ord::dbu_to_microns $west_depth] [ord::dbu_to_microns $east_depth] $macro_edge_track_window]
+            }
+            set anchor [expr {[lindex $west_macro 1] - $west_depth}]
+        } elseif {$west_macro ne {}} {
+            set anchor [expr {[lindex $west_macro 1] - ($low + $high) / 2}]
+        } else {
+            set anchor [expr {[lindex $east_macro 0] + ($low + $high) / 2}]
+        }
+        # Tracks from half a pitch inside the stretch's west end to half a
+        # pitch inside its east end (the die's own ends: the first and last
+        # track of make_tracks' pattern)
+        set west_limit [expr {$index == 0 ? $x_origin : $stretch_left + $pitch / 2}]
+        set east_limit [expr {$east_macro eq {} ? $x_origin + ($x_count - 1) * $pitch : $stretch_right - $pitch / 2}]
+        set first [expr {$anchor - (($anchor - $west_limit) / $pitch) * $pitch}]
+        set count [expr {($east_limit - $first) / $pitch + 1}]
+        lappend patterns [list $first $count]
+        set stretch_left $stretch_right
+    }
+
+    odb::dbTrackGrid_destroy $grid
+    set grid [odb::dbTrackGrid_create $block $layer]
+    foreach pattern $patterns {
+        lassign $pattern first count
+        $grid addGridPatternX $first $count $pitch
+    }
+    $grid addGridPatternY $y_origin $y_count $y_pitch
+    puts [format "tracks: met4 in %d patterns, first tracks at %s um" [llength $patterns] \
+        [join [lmap pattern $patterns {format %.3f [ord::dbu_to_microns [lindex $pattern 0]]}] { }]]
+    return $patterns
+}
