@@ -71,10 +71,17 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# repair_design warns that it estimates the nets it changes (EST-0027);
-# they are extracted again at sign-off.
+# The nets that the repair changes lose their extracted parasitics. With no
+# parasitics source set, the resizer took them as wireless (wire load
+# models, EST-0027): on the wide floorplan's route it estimated its result
+# at -1.29 ns of setup, and sign-off read -4.05 ns on the extracted wires
+# (run record *Bank channels*, Repair stage on the wide route). Changed
+# nets are therefore estimated from their Steiner trees with the flow's
+# wire models, as in the global-routing stage's repair; the others keep
+# their extracted parasitics. They are all extracted again at sign-off.
 remove_fillers
 global_route -start_incremental -allow_congestion
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
