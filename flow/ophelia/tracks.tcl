@@ -5,25 +5,25 @@
 # a met4 track that crosses the stub, and the macro's met4 blockage begins
 # 0.62 um inside the outline. With one track pattern across the die, the
 # macro's width (416.54 um, 0.70 um past a whole number of 0.92 um pitches)
-# put that track 0.35 or 0.81 um inside, and 1,292 of the wide floorplan's
-# 1,356 router markers lay there (run record *Bank channels*, Router
-# violations at the macros' met4 pin edges).
+# put that track 0.35 or 0.81 um inside the edge, and 1,292 of the wide
+# floorplan's 1,356 router markers lay there (run record *Bank channels*,
+# Router violations at the macros' met4 pin edges).
 #
 # So met4 gets one track pattern for each stretch between the middles of
-# two neighbouring macro columns, phased so that a track lies within each
-# edge's window below. At the west edges (port 1) the blockage is wide and
-# needs 0.40 um of spacing, so a 0.30 um wire must run within 0.07 um of
-# the edge. At the east edges (port 0) the blockage between the pins is
-# narrow and 0.30 um serves, up to 0.17 um in. A channel between two macros
-# allows this only if its width leaves both depths in their windows; the
-# procedure stops otherwise. Over the macros' middles, where the macro
+# two neighbouring macro columns, phased so that a track lies within the
+# window below inside both macro edges that the stretch holds, each edge
+# taking half of what the channel leaves. The west edges' blockage is wide
+# and asks for 0.40 um, which a track within 0.07 um would keep, but with
+# 0.17 um then left for the east edges the route ended far worse (run
+# record *Macro pin-edge tracks*). A channel that leaves a depth outside
+# the window stops the procedure. Over the macros' middles, where the macro
 # blocks met4, two patterns meet at least one pitch apart. The
 # non-preferred (y) pattern stays as make_tracks made it. Global routing
 # reads the first pattern's pitch, which is unchanged.
-set macro_edge_track_windows {west {0.0 0.07} east {0.0 0.17}}
+set macro_edge_track_window {0.05 0.17}
 
 proc macro_edge_tracks {master_name} {
-    global macro_edge_track_windows
+    global macro_edge_track_window
     set block [ord::get_db_block]
     set layer [[ord::get_db_tech] findLayer met4]
     set grid [$block findTrackGrid $layer]
@@ -60,9 +60,9 @@ proc macro_edge_tracks {master_name} {
     }
 
     # Stretches: die edge or macro middle to the next macro middle or die edge
-    set step [ord::microns_to_dbu 0.005]
-    lassign [lmap value [dict get $macro_edge_track_windows west] {ord::microns_to_dbu $value}] west_low west_high
-    lassign [lmap value [dict get $macro_edge_track_windows east] {ord::microns_to_dbu $value}] east_low east_high
+    lassign $macro_edge_track_window low high
+    set low [ord::microns_to_dbu $low]
+    set high [ord::microns_to_dbu $high]
     set patterns {}
     set stretch_left $die_left
     for {set index 0} {$index <= [llength $columns]} {incr index} {
@@ -70,29 +70,22 @@ proc macro_edge_tracks {master_name} {
         set east_macro [expr {$index < [llength $columns] ? [lindex $columns $index] : {}}]
         set stretch_right [expr {$east_macro eq {} ? $die_right : ([lindex $east_macro 0] + [lindex $east_macro 1]) / 2}]
         if {$west_macro ne {} && $east_macro ne {}} {
-            # The depths inside the west macro's east edge and the east
-            # macro's west edge add up to the channel's shortfall from a
-            # whole number of pitches. The west edge's depth is taken as
-            # deep as its window allows.
+            # Both depths add up to the channel's shortfall from a whole
+            # number of pitches; half each.
             set channel [expr {[lindex $east_macro 0] - [lindex $west_macro 1]}]
             set sum [expr {(-$channel) % $pitch}]
-            set found 0
-            for {set west_edge $west_high} {$west_edge >= $west_low} {incr west_edge -$step} {
-                set east_edge [expr {$sum - $west_edge}]
-                if {$east_edge >= $east_low && $east_edge <= $east_high} {
-                    set found 1
-                    break
-                }
+            set west_depth [expr {$sum / 2}]
+            set east_depth [expr {$sum - $west_depth}]
+            if {$west_depth < $low || $east_depth > $high} {
+                error [format "tracks: the channel of %.3f um at x %.3f leaves edge depths %.3f and %.3f um, outside %s" \
+                    [ord::dbu_to_microns $channel] [ord::dbu_to_microns [lindex $west_macro 1]] \
+                    [ord::dbu_to_microns $west_depth] [ord::dbu_to_microns $east_depth] $macro_edge_track_window]
             }
-            if {!$found} {
-                error [format "tracks: the channel of %.3f um at x %.3f leaves no depths within %s" \
-                    [ord::dbu_to_microns $channel] [ord::dbu_to_microns [lindex $west_macro 1]] $macro_edge_track_windows]
-            }
-            set anchor [expr {[lindex $west_macro 1] - $east_edge}]
+            set anchor [expr {[lindex $west_macro 1] - $west_depth}]
         } elseif {$west_macro ne {}} {
-            set anchor [expr {[lindex $west_macro 1] - ($east_low + $east_high) / 2}]
+            set anchor [expr {[lindex $west_macro 1] - ($low + $high) / 2}]
         } else {
-            set anchor [expr {[lindex $east_macro 0] + ($west_low + $west_high) / 2}]
+            set anchor [expr {[lindex $east_macro 0] + ($low + $high) / 2}]
         }
         # Tracks from half a pitch inside the stretch's west end to half a
         # pitch inside its east end (the die's own ends: the first and last
