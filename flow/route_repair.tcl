@@ -75,16 +75,18 @@ foreach net [$block getNets] {
 # parasitics source set, the resizer took them as wireless (wire load
 # models, EST-0027): on the wide floorplan's route it estimated its result
 # at -1.29 ns of setup, and sign-off read -4.05 ns on the extracted wires
-# (run record *Bank channels*, Repair stage on the wide route). Changed
-# nets are therefore estimated from their Steiner trees with the flow's
-# wire models, as in the global-routing stage's repair; the others keep
-# their extracted parasitics. They are all extracted again at sign-off.
+# (run record *Macro pin-edge tracks*). Changed nets are therefore
+# estimated from their Steiner trees with the flow's wire models; the
+# others keep their extracted parasitics. The repair runs outside the
+# global router's incremental mode, since repair_timing there took its
+# parasitics from the router and stopped on a new net (GRT-0703).
 remove_fillers
-global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+report_worst_slack -max
+report_worst_slack -min
 
 # Legalization with the unchanged cells held
 set held {}
@@ -129,7 +131,13 @@ dict for {name net} $changed {
     }
 }
 puts "route repair: [dict size $changed] nets to route again"
-global_route -end_incremental -allow_congestion
+
+# Guides for every net, new ones included
+# The router's incremental mode started after the repair routed none of
+# the new nets, so the whole design is routed globally again. Nets that
+# keep their wires keep them in the detailed route.
+source [file join [file dirname [info script]] ophelia routing.tcl]
+global_route -congestion_iterations 40 -resistance_aware -allow_congestion
 
 source [file join [file dirname [info script]] route_lib.tcl]
 route_with_access_retries [file join $report_dir repair_drc.rpt] $route_passes
