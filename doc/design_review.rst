@@ -415,3 +415,33 @@ their ``+test`` argument.
      - The walk follows every buffer and delay cell, ``clkbuf`` and
        ``bufbuf`` included. ECO 1 and then ECO 2 ran through their repair.
      - ECO rehearsals on the wide route, run record *ECO rehearsals*
+   * - 47
+     - The repair stage read extracted parasitics and then repaired without
+       a parasitics source, so every net it changed was timed as wireless
+       (wire load models, EST-0027). On the wide route it estimated setup
+       at -1.29 ns and no slew left, and sign-off read -4.05 ns and 2,439
+       slew pins.
+     - major
+     - Changed nets are estimated from their Steiner trees with the flow's
+       wire models; the others keep their extracted parasitics. On the
+       same route 1,692 slew pins then stay after ``repair_design`` where
+       it had counted none. Inside the router's incremental mode
+       ``repair_timing`` then stopped (GRT-0703), so the repair now runs
+       before the router is started and the whole design is routed
+       globally again after it.
+     - repair stage on the route of commit ``fdf3efa``, run record
+       *Macro pin-edge tracks*
+   * - 48
+     - The routing tracks on met4 ran in one pattern across the die, and the
+       turned macros' width is not a whole number of pitches, so the track
+       that reaches each met4 pin ran 0.35 um inside the edge, too close to
+       the macro's blockage. 1,292 of the wide route's 1,356 markers lay
+       there.
+     - major
+     - The routing stage lays one met4 pattern for each stretch between
+       two macro columns' middles, with a track 0.12 um inside each edge.
+       The same global route then ended at 334 markers, 277 of them still
+       at the macro edges, where the west edges' wide blockage asks for
+       0.40 um.
+     - routing stage of commit ``fdf3efa``, run record *Macro pin-edge
+       tracks*

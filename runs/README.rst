@@ -379,6 +379,24 @@ extracted ones, except the last row, which is sign-off's.
      -
      - die 4,708,760 um2
      - ``bank_channels.rst``
+   * - detailed route, met4 tracks 0.12 um inside every macro pin edge (commit ``fdf3efa``)
+     - detailed route
+     -
+     -
+     -
+     - 197 at the global-routing stage
+     - 334 router markers (277 at the macros' edges)
+     - die 4,708,760 um2
+     - ``macro_edges.rst``
+   * - detailed route, tracks 0.07 um inside west edges and 0.17 um inside east edges (commit ``4bfcacc``)
+     - detailed route, stopped in its last pass
+     -
+     -
+     -
+     - 197 at the global-routing stage
+     - 845 router markers in the pass before the last
+     - die 4,708,760 um2
+     - ``macro_edges.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

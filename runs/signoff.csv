@@ -10,11 +10,11 @@ ophelia,core_area_um2,4.60748e+06
 ophelia,die_area_um2,4.70876e+06
 ophelia,excepted_endpoints,616
 ophelia,exceptions,10
-ophelia,hold_slack_ns,-1.82029
+ophelia,hold_slack_ns,-1.80921
 ophelia,max_delays_ns,10
 ophelia,period_ns,13.333
-ophelia,power_mw,87.8609
-ophelia,setup_slack_ns,-3.3622
+ophelia,power_mw,87.8748
+ophelia,setup_slack_ns,-3.32552
 ophelia,synth_cells,52477
 ophelia,timed_endpoints,35491
-ophelia,wire_length_um,4.03528e+06
+ophelia,wire_length_um,4.03558e+06
