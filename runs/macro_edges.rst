@@ -147,3 +147,65 @@ congestion loop sends these nets round the crowded tiles by the macros.
 The worst setup path starts on ``cone_sin[10]`` (3.6 ns in one buffer
 behind 2.6 ns of slew), so a global route without overflow comes before
 any more timing repair.
+
+A clock tree on the same placement
+==================================
+
+The routed run's clock spread (``make clock-skew`` on its final database:
+``clk`` 4.42 ns over all sinks, 3.00 ns over registers) is about twice the
+tree's placement estimate. A separate study on the wide floorplan's
+placement (``3_place.odb``, three threads, judged with the skew check on
+placement parasitics, not routed) compared the clock-tree stage with two
+changes: the tree builder's own clustering in place of 20 sinks within
+60 um, and ``clkbuf_2`` trim buffers on the clock inputs of the clock
+gates and then of the leaf buffers whose registers arrive early, until
+each group's mean arrival is within half a buffer of the free registers'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ss, placement estimate
+     - Clock-tree stage of the flow
+     - Own clustering and trim buffers
+   * - ``clk`` skew over all sinks, registers, port registers
+     - 2.30, 0.91, 0.80 ns
+     - 2.05, 0.54, 0.44 ns
+   * - clock buffers (tree, delay, trim)
+     - 864, 51, 0
+     - 664, 50, 101
+   * - setup and hold after the stage's repair
+     - +0.22 ns, +0.10 ns (403 hold buffers)
+     - +0.18 ns, +0.09 ns (243 hold buffers)
+   * - stage time at three threads
+     - 75 s
+     - 153 s
+
+Macro clustering with level balancing, smaller clusters, a longer buffer
+distance and ``repair_clock_nets -max_wire_length 400`` were all worse. The
+candidate does not shorten the tree's long nets (80 clock nets span more
+than 400 um, against 76), and in the routed run those nets grew three to
+four times over their estimate (``clknet_5_15_0_clk_regs``: 187 fF
+estimated, 746 fF extracted), which points to the same routing detours as
+above. It was not adopted, since it is unproven past placement.
+
+Project checks on the first run's final database
+================================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-floorplan``
+     - 77,255 items pass
+   * - ``make scan-sim``
+     - eight chains of 1,022 or 1,023 flops shift, pass
+   * - ``make xcheck``
+     - 24,368 output checks, none unknown, pass
+   * - ``make utilization``
+     - 27.0% against 44%, fail; aspect 1.35, pass
+   * - ``make cell-count``
+     - 67,797 logic cells against at most 57,724, fail
+   * - ``make clock-skew``
+     - ``clk`` 4.42 ns over all sinks (3.00 ns over registers), ``ahb_clk``
+       0.56 ns, fail

@@ -14,25 +14,26 @@ map banks), clocked at 75 MHz at ss_100C_1v60, with an AHB-Lite register port
 on the 50 MHz fabric clock. The block has one level, so its sign-off timing
 is flat timing of the whole layout.
 
-![Routed wide floorplan: ten macros in five columns, 87.16 um bank channels, the central channel between the rows](runs/wide/layout.png)
+![Routed wide floorplan: ten macros in five columns, 87.16 um bank channels, the central channel between the rows](runs/macro_edges/layout.png)
 
 ## Targets and results
 
-The figures come from the full sign-off run of the wide floorplan's route
-(run record *Bank channels*, section Full sign-off of the wide floorplan's
+The figures come from the full sign-off run of the stretch-track route
+(run record *Macro pin-edge tracks*, section Sign-off of the first run's
 route): the flow's floorplan, placement, clock tree and global route of
-commit `977d3e6`, the 14-pass detailed route of commit `1aeb641`, and the
-finish stage, GDS and sign-off run of commit `dd67678`. That run skipped
-the repair stage, which was still routing, so timing, slew and hold are
-those of an unrepaired route. It is recorded in `runs/signoff.csv` and
-ended SIGNOFF OPEN, every failing check being a pending row. It is not a
-`make signoff` from a clean checkout. Timing and power through the SRAMs
-rest on their typical-only Liberty and are estimates.
+commit `977d3e6`, the 14-pass detailed route with met4 tracks at the macro
+pin edges of commit `fdf3efa`, and the finish stage, GDS and sign-off run
+of commit `9b51753`. That run skipped the repair stage, so timing, slew
+and hold are those of an unrepaired route. It is recorded in
+`runs/signoff.csv` and ended SIGNOFF OPEN, every failing check being a
+pending row. It is not a `make signoff` from a clean checkout. Timing and
+power through the SRAMs rest on their typical-only Liberty and are
+estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -3.36 ns (89 endpoints, register file to the input unit's adder tree), without the repair stage | `signoff`, slack |
-| Hold at every corner | no negative slack | -1.36 ns at ss in func, -1.82 ns in shift, -0.54 ns at ff; removal -0.79 ns in shift from `rst_n` (estimates where an SRAM is on the path) | `signoff`, slack |
+| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -3.33 ns (89 endpoints, register file to the input unit's adder tree, behind a 3.4 mm detour), without the repair stage | `signoff`, slack |
+| Hold at every corner | no negative slack | -1.40 ns at ss in func, -1.81 ns in shift, -0.54 ns at ff; removal -0.78 ns in shift from `rst_n` (estimates where an SRAM is on the path) | `signoff`, slack |
 | End marker to result, 512 hits | at most 2,048 cycles | 1,755 cycles | bench `workload` |
 | Hit throughput | 64 / `LANES` cycles a hit, stalls included | 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles; ECO 1 and ECO 2: 30.4 and 32.295, 1.2% | bench `workload` of each revision |
 | Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | 52,477 synthesized (passes); 67,797 logic cells in the final database, +29% against at most +10% | `make cell-count` |
@@ -41,8 +42,8 @@ rest on their typical-only Liberty and are estimates.
 | Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check (CI and on the final database: 77,255 items pass) |
 | Signals on met1 to met4, power on met5 | | as specified | `signoff`, routing |
 | Global routing | no overflow | 197 at the global-routing stage, 116 at early global routing (91 of it in the macros' top pin rows) | `runs/bank_channels.rst` |
-| Routing, DRC, LVS | clean | 1,292 router violations, nearly all at the macros' east and west met4 pin edges; 213 DRC markers; LVS 26 shorts, no opens, no faults at the macros' edges | `signoff`, routing, drc, lvs |
-| Antennas | clean | 784 nets over the rule; diode repair waits for a route without overflow | `signoff`, antenna |
+| Routing, DRC, LVS | clean | 318 router violations, 277 of the router's 334 markers at the macros' met4 pin edges; 34 DRC markers; LVS 15 shorts, no opens, no faults at the macros' edges | `signoff`, routing, drc, lvs |
+| Antennas | clean | 783 nets over the rule; diode repair waits for a route without overflow | `signoff`, antenna |
 | Static IR drop | 3% per rail at 2 mW a macro | 0.30% | `signoff`, ir |
 | Power | | 87.9 mW (estimate) | `signoff`, power |
 | Bench on RTL and on the final netlist | every run passes | 12 of 12 on both (the synthesized and the final netlist, four seeds each) | `signoff`, bench and gatesim |
@@ -52,7 +53,7 @@ rest on their typical-only Liberty and are estimates.
 | Planted faults | each caught | 2 of 2 | `signoff`, faults |
 | Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` on the wide run's final netlist |
 | No unknown control output after reset | | passes, 24,368 checks | `make xcheck` on the wide run's final netlist |
-| Clock skew | within the port budgets | port skew of `clk` at ss 1.92 ns against 0.5 ns; clock-pin slew 2,028 ps at tt on 58 pins; over all sinks on extracted parasitics `clk` 4.40 ns and `ahb_clk` 0.56 ns (2.30 ns for `clk` on the tree's placement estimate) | `signoff`, clocks; `make clock-skew` |
+| Clock skew | within the port budgets | port skew of `clk` at ss 1.94 ns against 0.5 ns; clock-pin slew 2,052 ps at tt on 58 pins; over all sinks on extracted parasitics `clk` 4.40 ns and `ahb_clk` 0.56 ns (2.30 ns for `clk` on the tree's placement estimate) | `signoff`, clocks; `make clock-skew` |
 
 ## Documents
 
@@ -103,22 +104,20 @@ Floorplan and Netlist freeze).
 
 ## Status
 
-Figures in this README come from commit `dd67678` and the runs it names;
-the records were written at the commit that follows it.
+Figures in this README come from commit `9b51753` and the runs it names;
+the records were written at the commits that follow it.
 
 The design is not signed off. The last full sign-off run is that of the
-wide floorplan's 14-pass route without the repair stage (run record *Bank
-channels*, section Full sign-off of the wide floorplan's route), recorded
-in `runs/signoff.csv`: SIGNOFF OPEN, with 22 checks passed (among them the
-bench on RTL and on the final netlist, equivalence, the netlist against the
-RTL, crossings, coverage, mutants, planted faults, drop, power and the
-constraints) and every failing check pending. The project's own checks on
-that database: scan shift, the four-state reset simulation and the
-floorplan and pin check pass; utilization, cell count and clock skew fail. Each of those checks is seen to fail on a bad input. The
-sign-off timing is flat timing of the whole layout, since the block has one
-level. The committed flow has not been run from a clean checkout to GDS;
-CI runs it through placement with the floorplan check and the early
-sign-off.
+stretch-track route without the repair stage (run record *Macro pin-edge
+tracks*), recorded in `runs/signoff.csv`: SIGNOFF OPEN, with 22 checks
+passed (among them the bench on RTL and on the final netlist, equivalence,
+the netlist against the RTL, crossings, coverage, mutants, planted faults,
+drop, power and the constraints) and every failing check pending. The
+project's own checks on that database are listed with their results in
+the record. The sign-off timing is flat timing of the whole layout, since
+the block has one level. The committed flow has not been run from a clean
+checkout to GDS; CI runs it through placement with the floorplan check
+and the early sign-off.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -129,21 +128,23 @@ Open, each listed in `signoff/pending` with its figure:
   placement made on a lifted floorplan crossed banks 0 and 1 again (305 to
   914), so the flow keeps the unlifted floorplan until the placement holds
   those nets off the macros (run record *Bank channels*, Macro pin rows).
-- Detailed routing stops at about 1,350 markers. 1,292 of the router's
-  1,356 lie at the macros' east and west edges: turned, the SRAM's met4
-  data pins run along met4, and the one track across each pin passes
-  0.12 um from the macro's met4 blockage. DRC (213 markers, 168 of them
-  m4.2), LVS (26 shorts) and antennas (784 nets) follow from it and from
-  the overflow, which holds back diode repair.
-- Timing on extracted parasitics without the repair stage: setup -3.36 ns
-  at ss (the register file's cone constants into the input unit, 0.70 pF
-  nets), hold -1.82 ns in shift, removal -0.79 ns from `rst_n`, 3,861 slew
-  and 49 capacitance violations. The repair stage on this route took setup
-  to -1.29 ns and hold to +0.05 ns in its own estimate, and routed to
-  1,296 markers; sign-off's timing checks on its result (a partial run,
-  not recorded) read setup -4.05 ns, functional hold within 0.07 ns of
-  closed, shift hold -1.79 ns and 2,439 slew pins (run record *Bank
-  channels*, Repair stage on the wide route).
+- Detailed routing ends at 334 markers, against 1,356 with one met4 track
+  pattern across the die. The routing stage now phases met4 by the
+  stretch between two macro columns, so that a track runs 0.12 um inside
+  every macro pin edge. 277 markers remain there, since the west edges'
+  wide blockage asks for 0.40 um, and a track within 0.07 um of both
+  edges needs the bank channels 0.10 um wider or narrower. Sign-off's
+  router check reads 318 violations, DRC 34 markers, LVS 15 shorts and
+  antennas 783 nets (run record *Macro pin-edge tracks*).
+- Timing on extracted parasitics without the repair stage: setup -3.33 ns
+  at ss, hold -1.40 ns at ss in func and -1.81 ns in shift, removal
+  -0.78 ns from `rst_n`, 3,783 slew and 48 capacitance violations. The
+  worst setup path and the worst slew sit behind global-route detours (43
+  nets run over 1 mm and three times their half-perimeter), so they wait
+  for a global route without overflow. The repair stage used to time the
+  nets it changed as wireless; it now estimates them from their Steiner
+  trees and repairs outside the router's incremental mode (setup -3.08 to
+  -0.57 ns, hold to +0.05 ns in its own estimate on this route).
 - Clocks: on extracted parasitics `clk` spreads over 4.40 ns (2.98 ns over
   registers) and `ahb_clk` over 0.56 ns; port skew and clock-pin slew fail.
 - The specified outline (at most 4,030,000 um2, 44%) overflowed at early
