@@ -429,8 +429,10 @@ their ``+test`` argument.
        ``repair_timing`` then stopped (GRT-0703), so the repair now runs
        before the router is started and the whole design is routed
        globally again after it.
-     - repair stage on the route of commit ``fdf3efa``, run record
-       *Macro pin-edge tracks*
+     - not yet met: on the route of commit ``fdf3efa`` the stage nearly
+       closed functional hold, but its new global route doubled detours
+       of changed nets and sign-off read -13.26 ns of setup (run record
+       *Macro pin-edge tracks*, Repair stage on the first run's route)
    * - 48
      - The routing tracks on met4 ran in one pattern across the die, and the
        turned macros' width is not a whole number of pitches, so the track

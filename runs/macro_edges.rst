@@ -148,6 +148,61 @@ The worst setup path starts on ``cone_sin[10]`` (3.6 ns in one buffer
 behind 2.6 ns of slew), so a global route without overflow comes before
 any more timing repair.
 
+Repair stage on the first run's route
+=====================================
+
+The repair stage used to time every net that it changed as wireless: it
+read extracted parasitics and then repaired with no parasitics source
+(wire load models, EST-0027), which is why its estimate of -1.29 ns on the
+wide route became -4.05 ns at sign-off (run record *Bank channels*). With
+the changed nets estimated from their Steiner trees, ``repair_timing``
+stopped inside the router's incremental mode (GRT-0703, "No segment was
+found in the routing that connects to the pin position"). The stage of
+commit ``9b51753`` therefore repairs first, holds the unchanged cells in
+legalization, clears the wires of the 2,773 changed nets, and routes the
+whole design globally again before the incremental detailed route.
+
+It ran on the first run's route at eight threads in 1 h 14 min. Its own
+estimate went from -3.08 to -0.56 ns of setup and from -1.36 to +0.05 ns
+of hold (78 buffers and 248 resized cells for setup, 240 hold buffers),
+and its detailed route ended at 305 markers against 334, so the stage
+kept it. The finish stage, the GDS and a full sign-off run followed
+(``-j 8``, not recorded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without the repair stage
+     - With the repair stage
+   * - setup at ss
+     - -3.33 ns, 89 endpoints
+     - -13.26 ns, 331 endpoints (``u_regs/cone_sin[9]`` to
+       ``tree_sum[17]``)
+   * - hold in func
+     - -1.40 ns at ss, -0.54 ns at ff
+     - passes at ss; -0.045 ns at tt (3 endpoints), -0.0006 ns at ff (1)
+   * - hold and removal in shift at ss
+     - -1.81 ns, -0.78 ns
+     - -1.81 ns (65 endpoints), -1.30 ns
+   * - slew and capacitance pins at ss
+     - 3,783 (worst 7.39 ns) and 48
+     - 3,013 (worst 15.19 ns) and 90 (``cone_sin[9]`` 1,381 fF)
+   * - routing, DRC, LVS, antennas
+     - 318, 34, 15 shorts, 783 nets
+     - 304, 25, 13 shorts, 815 nets
+   * - wire length
+     - 4.04 m
+     - 4.29 m
+
+Hold in the functional mode is nearly closed, but setup is far worse:
+``cone_sin[9]`` ran 3.37 mm before and 6.99 mm after, since the new
+global route detours the changed nets round the same crowded tiles as the
+first one did, and nothing in the stage judges the rerouted timing. The
+stage is a miss as committed. It needs either a global route without
+overflow, or an incremental global route of the changed nets alone that
+the repair can run inside, before it helps setup.
+
 A clock tree on the same placement
 ==================================
 

@@ -81,7 +81,7 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 | `make synth floorplan place cts grt route route-repair finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
 | `make scan-sim`, `make xcheck` | shift through every scan chain, and the four-state reset simulation, on the routed netlist |
 | `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
-| `make route-repair` | repair on extracted parasitics of the routed database and incremental routing of the changed nets (`5_3_repair.odb`); the repaired route is kept only if it has no more router markers than its input, which is otherwise handed on |
+| `make route-repair` | repair on extracted parasitics of the routed database (changed nets on Steiner estimates), a new global route and incremental detailed routing of the changed nets (`5_3_repair.odb`); the repaired route is kept only if it has no more router markers than its input, which is otherwise handed on |
 | `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
 | `make handoff`, `make handoff-check` | for the base and ECO 2 revisions, in `build/handoff/base/` and `build/handoff/eco2/`: GDS, abstract LEF, Liberty at ss, tt and ff, the synthesized and final netlists, SPEF at each corner, the SDC of each mode and the reports; the check holds every view to its database |
 | `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
@@ -143,8 +143,13 @@ Open, each listed in `signoff/pending` with its figure:
   nets run over 1 mm and three times their half-perimeter), so they wait
   for a global route without overflow. The repair stage used to time the
   nets it changed as wireless; it now estimates them from their Steiner
-  trees and repairs outside the router's incremental mode (setup -3.08 to
-  -0.57 ns, hold to +0.05 ns in its own estimate on this route).
+  trees, repairs outside the router's incremental mode and routes the
+  design globally again. On this route it nearly closed functional hold
+  (ss passes, -0.045 ns at tt), but the new global route doubled the
+  detours of changed nets and sign-off read setup -13.26 ns (a partial
+  record, not recorded in `runs/signoff.csv`; run record *Macro pin-edge
+  tracks*, Repair stage on the first run's route). The stage is a miss as
+  committed, and `make signoff` would sign off its output.
 - Clocks: on extracted parasitics `clk` spreads over 4.40 ns (2.98 ns over
   registers) and `ahb_clk` over 0.56 ns; port skew and clock-pin slew fail.
 - The specified outline (at most 4,030,000 um2, 44%) overflowed at early
@@ -163,9 +168,7 @@ Open, each listed in `signoff/pending` with its figure:
   revisions are not signed off, and the hand-off of both revisions and
   release 1.0 are not done.
 
-Closed in this revision: the router's pass limit (14 passes, the last nine
-of 23 having gained 14 markers in two hours), the ECO's hold on clock
-nets when the router meets a pin without access point, the ECO's walk
-from a register through repair buffers of every kind, and the core's
-inset from the die's west and east edges (the wide run's DRC has no
-n-well marker at the row ends).
+Closed in this revision: the met4 track grid at the macros' pin edges
+(router markers 1,356 to 334, DRC 213 to 34, LVS shorts 26 to 15), and the
+repair stage's wireless estimate of the nets it changes (traced to wire
+load models, EST-0027; its replacement is a miss on setup, as above).
