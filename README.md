@@ -146,8 +146,8 @@ Open, each listed in `signoff/pending` with its figure:
   trees, repairs outside the router's incremental mode and routes the
   design globally again. On this route it nearly closed functional hold
   (ss passes, -0.045 ns at tt), but the new global route doubled the
-  detours of changed nets and sign-off read setup -13.26 ns (a partial
-  record, not recorded in `runs/signoff.csv`; run record *Macro pin-edge
+  detours of changed nets and sign-off read setup -13.26 ns (a full run,
+  not recorded in `runs/signoff.csv`; run record *Macro pin-edge
   tracks*, Repair stage on the first run's route). The stage is a miss as
   committed, and `make signoff` would sign off its output.
 - Clocks: on extracted parasitics `clk` spreads over 4.40 ns (2.98 ns over
@@ -168,7 +168,7 @@ Open, each listed in `signoff/pending` with its figure:
   revisions are not signed off, and the hand-off of both revisions and
   release 1.0 are not done.
 
-Closed in this revision: the met4 track grid at the macros' pin edges
+Changed in this revision: the met4 track grid at the macros' pin edges
 (router markers 1,356 to 334, DRC 213 to 34, LVS shorts 26 to 15), and the
 repair stage's wireless estimate of the nets it changes (traced to wire
 load models, EST-0027; its replacement is a miss on setup, as above).
