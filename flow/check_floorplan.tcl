@@ -24,6 +24,14 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Macros: ten, turned, flush with the core, five columns
+# The clock-tree stage lifts them off the tile lines (flow/ophelia/lift.tcl),
+# so a routed database holds them that far above.
+set lift_file [open [file join [file dirname [info script]] ophelia lift.tcl]]
+if {![regexp -line {^set placed_macro_lift ([0-9.]+)$} [read $lift_file] -> placed_macro_lift]} {
+    error "no macro lift found in flow/ophelia/lift.tcl"
+}
+close $lift_file
+set macro_lift [expr {[info exists env(CHECK_ROUTED)] && $env(CHECK_ROUTED) ? $placed_macro_lift : 0.0}]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
@@ -40,8 +48,8 @@ foreach inst $macros {
     set north [expr {[$box yMax] <= [$core yMax] && [$core yMax] - [$box yMax] < [ord::microns_to_dbu 2.72]}]
     set south [expr {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < [ord::microns_to_dbu 2.72]}]
     expect {$north || $south} "$name is within a row of neither the north nor the south core edge"
-    set tiles [expr {[um [$box yMin]] / 6.9}]
-    expect {abs($tiles - round($tiles)) < 1e-4} "$name stands at [um [$box yMin]] um, off the 6.9 um routing-tile grid"
+    set tiles [expr {([um [$box yMin]] - $macro_lift) / 6.9}]
+    expect {abs($tiles - round($tiles)) < 1e-4} "$name stands at [um [$box yMin]] um, not $macro_lift um above the 6.9 um routing-tile grid"
     set want [expr {$north ? "R90" : "MYR90"}]
     expect {[$inst getOrient] eq $want} "$name is [$inst getOrient], expected $want in its row"
     expect {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is not fixed"
