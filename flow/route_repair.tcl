@@ -1,7 +1,8 @@
-# Repair on the routed database: electrical, setup and hold repair on
+# Repair on the routed database: electrical and hold repair on
 # extracted parasitics, then incremental routing of what changed
 source [file join [file dirname [info script]] ophelia setup.tcl]
 source [file join [file dirname [info script]] lib flow.tcl]
+source [file join [file dirname [info script]] ophelia shift_hold.tcl]
 
 read_timing_libraries
 read_db $env(STAGE_INPUT)
@@ -77,13 +78,25 @@ foreach net [$block getNets] {
 # at -1.29 ns of setup, and sign-off read -4.05 ns on the extracted wires
 # (run record *Macro pin-edge tracks*). Changed nets are therefore
 # estimated from their Steiner trees with the flow's wire models; the
-# others keep their extracted parasitics. The repair runs outside the
-# global router's incremental mode, since repair_timing there took its
-# parasitics from the router and stopped on a new net (GRT-0703).
+# others keep their extracted parasitics.
+#
+# The repair runs inside the global router's incremental mode, which
+# records every net that it changes or creates and routes those alone at
+# the end, on the guides of the others. A full global route after the
+# repair (the stage of commit 9b51753) sent the changed nets round the
+# crowded tiles again and doubled their detours (cone_sin[9] 3.37 to
+# 6.99 mm, setup -3.33 to -13.26 ns at sign-off). Setup repair is left out:
+# inside incremental mode repair_timing -setup stops after its first
+# iteration (GRT-0703, "No segment was found in the routing that connects
+# to the pin position"), with or without buffering, and outside it the new
+# nets get no guides. Setup therefore rests on the earlier stages and on
+# a global route without detours.
 remove_fillers
+source [file join [file dirname [info script]] ophelia routing.tcl]
+global_route -start_incremental -congestion_iterations 40 -resistance_aware -allow_congestion
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+shift_hold_checks
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max
 report_worst_slack -min
@@ -132,12 +145,8 @@ dict for {name net} $changed {
 }
 puts "route repair: [dict size $changed] nets to route again"
 
-# Guides for every net, new ones included
-# The router's incremental mode started after the repair routed none of
-# the new nets, so the whole design is routed globally again. Nets that
-# keep their wires keep them in the detailed route.
-source [file join [file dirname [info script]] ophelia routing.tcl]
-global_route -congestion_iterations 40 -resistance_aware -allow_congestion
+# Guides for the changed and new nets; the others keep theirs
+global_route -end_incremental -congestion_iterations 40 -resistance_aware -allow_congestion
 
 source [file join [file dirname [info script]] route_lib.tcl]
 route_with_access_retries [file join $report_dir repair_drc.rpt] $route_passes
