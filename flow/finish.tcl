@@ -13,6 +13,28 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# Net names
+# insert_buffer names a buffer and its new net from one counter, so the
+# clock-tree stage's trim buffers (flow/cts.tcl) left 81 nets that share
+# the name of another trim buffer. A SPEF node of such a net
+# (u_input/clktrim27159:14) then reads as a pin of that instance, and the
+# net loses its parasitics (STA-1652). Such nets are renamed here, before
+# the views are written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    set suffix 0
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+        set new_name ${name}_net[incr suffix]
+    }
+    $net rename $new_name
+    incr renamed
+}
+puts "finish: $renamed nets renamed that shared an instance's name"
+
 # Views
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
