@@ -429,10 +429,16 @@ their ``+test`` argument.
        ``repair_timing`` then stopped (GRT-0703), so the repair now runs
        before the router is started and the whole design is routed
        globally again after it.
-     - not yet met: on the route of commit ``fdf3efa`` the stage nearly
-       closed functional hold, but its new global route doubled detours
-       of changed nets and sign-off read -13.26 ns of setup (run record
-       *Macro pin-edge tracks*, Repair stage on the first run's route)
+     - partly met: on the route of commit ``fdf3efa`` the stage of commit
+       ``9b51753`` nearly closed functional hold, but its new global route
+       doubled detours of changed nets and sign-off read -13.26 ns of
+       setup (run record *Macro pin-edge tracks*, Repair stage on the
+       first run's route). Since commit ``cba2fb9`` the stage repairs slew
+       and hold inside the router's incremental mode, which routes only
+       the changed nets; setup repair stops there (GRT-0703) and is left
+       out. On the same route the finish stage then read -3.13 ns of
+       setup against -12.84 ns, and +0.04 ns of hold (run record *Macro
+       lift after placement, clock trims*, Repair stage)
    * - 48
      - The routing tracks on met4 ran in one pattern across the die, and the
        turned macros' width is not a whole number of pitches, so the track
@@ -447,3 +453,39 @@ their ``+test`` argument.
        0.40 um.
      - routing stage of commit ``fdf3efa``, run record *Macro pin-edge
        tracks*
+   * - 49
+     - At early global routing 91 of the wide floorplan's 116 overflow lay
+       in the tile rows of the macros' top pin edges, which the router
+       closes towards the channel; a lift of 0.575 um in the floorplan
+       cleared them, but every placement made on a lifted floorplan
+       overflowed by 305 to 914.
+     - major
+     - The clock-tree stage lifts the macros after placement, with the
+       met5 straps over their supply bars. On the wide placement the
+       global-routing stage then overflowed by 144 against 197, none of
+       it in the south macros' top pin-edge rows (51 before).
+     - clock-tree stage of commit ``81d8bc0``, run record *Macro lift
+       after placement, clock trims*
+   * - 50
+     - The flow's sessions time the functional SDC with the test pins
+       free, which false-paths hold across ``clk`` and ``ahb_clk`` and
+       from ``rst_n``. Sign-off's shift mode checks both, and read
+       -1.81 ns of hold and -0.78 ns of removal that no stage repaired.
+     - major
+     - The clock-tree and repair stages take back those hold exceptions
+       before their hold repair (``flow/ophelia/shift_hold.tcl``).
+     - sign-off run of the lifted route: hold and removal pass in both
+       modes at every corner (run record *Macro lift after placement,
+       clock trims*, Sign-off)
+   * - 51
+     - ``insert_buffer`` names a buffer and its net from one counter, so
+       81 of the clock-tree stage's trim nets shared the name of another
+       trim buffer, and their SPEF nodes read as that instance's pins
+       (STA-1652): the nets lost their parasitics.
+     - moderate
+     - The finish stage renames such nets before it writes the views.
+       ``make clock-skew`` on the routed database's own extraction fails
+       on it (two clock drivers without parasitics), which shows the
+       fault.
+     - finish stage of commit ``758241e``, run record *Macro lift after
+       placement, clock trims*

@@ -515,6 +515,18 @@ words and the write port's wires find the channel beside them full. At
 87.2 um the same netlist overflowed by 116 (run record *Wider bank
 channels*).
 
+After placement the clock-tree stage lifts every macro by 0.575 um, with
+the met5 straps over its supply bars. With a top edge on a tile line the
+edge's met3 pins lie in a tile row that the macro's met1 and met2
+blockage closes towards the channel; lifted, that blockage ends below the
+line and the pins' centres lie above it. The lift is made after placement
+because each placement made on a lifted floorplan routed far worse (305
+to 914 overflow against 116), and on the placed design it took the
+global-routing stage from 197 to 144 overflow (run record *Macro lift
+after placement, clock trims*). The routed macros therefore stand
+0.575 um above the tile lines, within the 2.72 um halo that keeps them
+clear of the rows.
+
 The plan sized the channel for 50% row utilization (a 276.7 um channel and
 bank channels of 38.9 um, a die of 2,380.5 x 1,686.4 um), which is 44% by
 the measure below. That floorplan does not route at this cell count. Early

@@ -397,6 +397,42 @@ extracted ones, except the last row, which is sign-off's.
      - 845 router markers in the pass before the last
      - die 4,708,760 um2
      - ``macro_edges.rst``
+   * - repair stage inside the router's incremental mode on the 334-marker route (commit ``cba2fb9``)
+     - repair stage and finish
+     - -3.13 (extracted)
+     - -269.8
+     - +0.04
+     - 197 at the global-routing stage
+     - 298 router markers
+     - die 4,708,760 um2
+     - ``macro_lift.rst``
+   * - macros lifted 0.575 um after placement, the flow's tree
+     - global-routing stage
+     - -1.80
+     -
+     - -1.11
+     - 124
+     -
+     - die 4,708,760 um2
+     - ``macro_lift.rst``
+   * - macros lifted after placement, clock trims, shift-mode hold (commit ``81d8bc0``)
+     - global-routing stage
+     - -1.07 (func)
+     -
+     - -1.19
+     - 144
+     -
+     - die 4,708,760 um2
+     - ``macro_lift.rst``
+   * - the same, detailed route and repair stage (commit ``758241e``)
+     - sign-off (recorded)
+     - -2.70 (sign-off)
+     - -192.8
+     - +0.017 (sign-off)
+     - 144 at the global-routing stage
+     - 411 router markers, 339 after repair; 62 DRC markers
+     - die 4,708,760 um2
+     - ``macro_lift.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while
