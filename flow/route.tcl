@@ -14,6 +14,10 @@ file mkdir $report_dir
 source [file join [file dirname [info script]] ophelia tracks.tcl]
 macro_edge_tracks $sram_master
 
+# Supply via stacks beside the met3 ports (see flow/ophelia/pin_clearance.tcl)
+source [file join [file dirname [info script]] ophelia pin_clearance.tcl]
+clear_port_vias met3 0.3
+
 # Markers in the detailed router's DRC report
 # (kept here rather than in flow/lib, whose change would rerun every stage)
 proc drc_marker_count {path} {
