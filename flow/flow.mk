@@ -18,7 +18,7 @@ YOSYS ?= yosys
 PLACE_THREADS := 4
 GRT_THREADS := 8
 ROUTE_THREADS := 12
-REPAIR_THREADS := 10
+REPAIR_THREADS := 14
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
 SRAM_FLOW_LEF := build/flow/$(SRAM).lef
@@ -42,7 +42,7 @@ $(eval $(call stage_hash,place,$(FLOW_BUILD)/2_floorplan.odb flow/place.tcl cons
 $(eval $(call stage_hash,cts,$(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/ophelia/lift.tcl flow/ophelia/shift_hold.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,grt,$(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl flow/ophelia/tracks.tcl flow/ophelia/pin_clearance.tcl $(FLOW_LIBRARY),))
-$(eval $(call stage_hash,route-repair,$(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/route_repair.tcl flow/route_lib.tcl flow/ophelia/shift_hold.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,route-repair,$(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/route_repair.tcl flow/route_lib.tcl flow/ophelia/port_buffers.tcl flow/ophelia/shift_hold.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_3_repair.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl flow/ophelia/routing.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constraints/func.sdc $(FLOW_LIBRARY),))

@@ -45,7 +45,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Incremental routes, and antennas only reported (see the routing stage)
+# Incremental routes; antennas after them only reported
 set route_passes 16
 set antenna_rounds 0
 
@@ -71,6 +71,19 @@ foreach net [$block getNets] {
     }
 }
 
+# Antenna diodes
+# Read without a global route, repair_antennas checks the detailed wires
+# and only puts in and legalizes its diodes: 55 s on the lifted route,
+# 2,769 diodes for 882 violations. With the global route loaded it reroutes
+# the diodes' nets in the router's congestion loop (see flow/route.tcl).
+# The nets that gain a diode are routed again with the repair's. A round
+# of its own after this stage's route, which the router's first passes
+# must settle again, took 791 antenna nets to 100 and left 1,464 markers
+# after six passes against 339.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set antennas_before [check_antennas]
+repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+
 # Repair
 # The nets that the repair changes lose their extracted parasitics. With no
 # parasitics source set, the resizer took them as wireless (wire load
@@ -95,6 +108,21 @@ remove_fillers
 source [file join [file dirname [info script]] ophelia routing.tcl]
 global_route -start_incremental -congestion_iterations 40 -resistance_aware -allow_congestion
 est::set_parasitics_src placement
+
+# The diodes' nets join the router's changed nets, since they changed
+# before its incremental mode began.
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+source [file join [file dirname [info script]] ophelia port_buffers.tcl]
+buffer_input_ports sky130_fd_sc_hd__buf_2
 repair_design -slew_margin 10 -cap_margin 10
 shift_hold_checks
 repair_timing -hold -hold_margin 0.05
@@ -158,18 +186,22 @@ while {$antenna_rounds > 0 && [check_antennas] > 0 && $round < $antenna_rounds} 
     route_with_access_retries [file join $report_dir repair_drc.rpt] $route_passes
     incr round
 }
-check_antennas -report_file [file join $report_dir repair_antenna.rpt]
+set antennas_after [check_antennas -report_file [file join $report_dir repair_antenna.rpt]]
 
-# The repaired route is kept only if it has no more markers than the route
-# that the stage started from. On the closure run's overflowing route the
-# repair's incremental route ended with 14,835 markers against 5,185
-# (run record *Closure run*), and the stage then hands on its input.
+# The repaired route is kept only if it leaves no more router markers and
+# antenna nets together than the route that the stage started from. On the
+# closure run's overflowing route the repair's incremental route ended
+# with 14,835 markers against 5,185 (run record *Closure run*), and the
+# stage then hands on its input. The diodes' nets add markers that the
+# router's passes do not all settle, against the antenna nets that they
+# remove, so both count.
 set markers_after [drc_marker_count [file join $report_dir repair_drc.rpt]]
-if {$markers_after > $markers_before} {
-    puts "route repair: $markers_after markers after the repair against $markers_before before, the routed database goes on unrepaired"
+set summary "$markers_after markers and $antennas_after antenna nets after the repair against $markers_before and $antennas_before before"
+if {$markers_after + $antennas_after > $markers_before + $antennas_before} {
+    puts "route repair: $summary, the routed database goes on unrepaired"
     file copy -force $env(STAGE_INPUT) $env(STAGE_OUTPUT)
 } else {
-    puts "route repair: $markers_after markers after the repair against $markers_before before"
+    puts "route repair: $summary"
     [odb::dbIntProperty_find [ord::get_db_block] route_markers] setValue $markers_after
     save_stage $env(STAGE_OUTPUT)
 }
