@@ -449,10 +449,12 @@ their ``+test`` argument.
      - The routing stage lays one met4 pattern for each stretch between
        two macro columns' middles, with a track 0.12 um inside each edge.
        The same global route then ended at 334 markers, 277 of them still
-       at the macro edges, where the west edges' wide blockage asks for
-       0.40 um.
-     - routing stage of commit ``fdf3efa``, run record *Macro pin-edge
-       tracks*
+       at the macro edges, where the macro's blockage asks for 0.40 um.
+       A track 0.03 um inside each edge, and blockages between the pins,
+       routed worse on the lifted global route (682 and 468 markers
+       against 411).
+     - routing stage of commit ``fdf3efa``, run records *Macro pin-edge
+       tracks* and *Port vias, pin-edge access, diodes, port buffers*
    * - 49
      - At early global routing 91 of the wide floorplan's 116 overflow lay
        in the tile rows of the macros' top pin edges, which the router
@@ -489,3 +491,32 @@ their ``+test`` argument.
        fault.
      - finish stage of commit ``758241e``, run record *Macro lift after
        placement, clock trims*
+   * - 52
+     - The channel straps' pattern puts a met4 supply strap 0.12 um inside
+       the die's east edge, over the met3 result ports, and its via stacks
+       land met3 bars beside some ports: 26 router markers and 16 m3.2 DRC
+       markers in the lifted route's sign-off.
+     - moderate
+     - The routing stage takes out the 17 via stacks within 0.3 um of a
+       met3 port; both supply nets stay connected.
+     - routing stage of commit ``1ccc2b5``: no met3 marker beside the
+       ports in two routes of the lifted global route (run record *Port
+       vias, pin-edge access, diodes, port buffers*)
+   * - 53
+     - Diode repair was left out because the global route ends with
+       overflow, so 791 nets broke an antenna rule at sign-off.
+     - major
+     - The repair stage reads the routed database without a global route,
+       so that ``repair_antennas`` works on the detailed wires, and routes
+       the diodes' nets again with the repair's. Its keep rule counts
+       router markers and antenna nets together.
+     - repair stage of commit ``e7cc26c`` on the lifted route (run record
+       *Port vias, pin-edge access, diodes, port buffers*)
+   * - 54
+     - Five input ports reached logic without a buffer (``ahb_ready``,
+       ``ahb_sel``, ``ahb_trans[1]``, ``hit_data[62]``, ``hit_valid``).
+     - minor
+     - The repair stage puts a ``buf_2`` at each such input, in the row
+       nearest its pin.
+     - repair stage of commit ``e7cc26c`` (run record *Port vias,
+       pin-edge access, diodes, port buffers*)
