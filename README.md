@@ -81,7 +81,7 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 | `make synth floorplan place cts grt route route-repair finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
 | `make scan-sim`, `make xcheck` | shift through every scan chain, and the four-state reset simulation, on the routed netlist |
 | `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
-| `make route-repair` | electrical and hold repair on extracted parasitics of the routed database (changed nets on Steiner estimates) inside the global router's incremental mode, and incremental detailed routing of the changed nets (`5_3_repair.odb`); the repaired route is kept only if it has no more router markers than its input, which is otherwise handed on |
+| `make route-repair` | antenna diodes on the detailed wires, a buffer at each input that reaches logic unbuffered, electrical and hold repair on extracted parasitics of the routed database (changed nets on Steiner estimates) inside the global router's incremental mode, and incremental detailed routing of the changed nets (`5_3_repair.odb`); the repaired route is kept only if it leaves no more router markers and antenna nets together than its input, which is otherwise handed on |
 | `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
 | `make handoff`, `make handoff-check` | for the base and ECO 2 revisions, in `build/handoff/base/` and `build/handoff/eco2/`: GDS, abstract LEF, Liberty at ss, tt and ff, the synthesized and final netlists, SPEF at each corner, the SDC of each mode and the reports; the check holds every view to its database |
 | `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
@@ -161,7 +161,17 @@ Open, each listed in `signoff/pending` with its figure:
   revisions are not signed off, and the hand-off of both revisions and
   release 1.0 are not done.
 
-Changed in this revision: the macros are lifted after placement
+Since commit `758241e` the routing stage takes out the supply via stacks
+beside the met3 result ports (no router marker there in two routes of the
+lifted global route, 25 before), and the repair stage puts in antenna
+diodes from the detailed wires (2,684 on the lifted route) and a buffer at
+each of the five unbuffered inputs, and counts router markers and antenna
+nets together in its keep rule (run record *Port vias, pin-edge access,
+diodes, port buffers*). No sign-off run of these stages is recorded yet,
+so the figures above do not include them. Two changes of the macros'
+met4 pin access routed worse and are not kept.
+
+Changed in the revision of commit `758241e`: the macros are lifted after placement
 (global-route overflow 197 to 144), the clock tree gets trim buffers (port
 skew passes, register spread 3.00 to 1.03 ns), hold repair sees the shift
 mode's checks, and the repair stage routes only what it changes (hold
