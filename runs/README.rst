@@ -433,6 +433,24 @@ extracted ones, except the last row, which is sign-off's.
      - 411 router markers, 339 after repair; 62 DRC markers
      - die 4,708,760 um2
      - ``macro_lift.rst``
+   * - detailed route of the lifted global route, met4 tracks 0.03 um inside each macro edge, port vias taken out
+     - detailed route
+     -
+     -
+     -
+     - 144 at the global-routing stage
+     - 682 router markers (609 NS Metal at the pin stubs)
+     - die 4,708,760 um2
+     - ``diodes_ports.rst``
+   * - the same with the 0.12 um tracks and met4 blockages between the pin stubs
+     - detailed route
+     -
+     -
+     -
+     - 144 at the global-routing stage
+     - 468 router markers
+     - die 4,708,760 um2
+     - ``diodes_ports.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while
