@@ -110,3 +110,104 @@ pin in the same stage (``flow/ophelia/port_buffers.tcl``). A load counts
 as a buffer if it is a buffer or a delay cell, as in sign-off's check,
 and diodes are no load: counted as logic, they made 60 inputs, ``clk`` and
 ``ahb_clk`` among them, look unbuffered in the first try.
+
+Repair stage on the lifted route
+================================
+
+The repair stage of commit ``e7cc26c`` ran on the lifted run's detailed
+route (``5_route.odb``, 411 markers, 781 antenna nets by the stage's own
+check) with that run's extracted parasitics. It put in 2,684 diodes and
+the five port buffers, resized 678 cells and added 42 buffers for slew
+(1,777 slew and 61 capacitance violations found), added 233 hold buffers
+(155 endpoints), and routed 2,901 nets again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage
+     - Router markers after
+     - Antenna nets after
+     - Hold (stage estimate)
+   * - commit ``cba2fb9`` (the lifted run)
+     - 339
+     - 791 (sign-off)
+     - +0.05 ns
+   * - commit ``e7cc26c``, fourteen threads
+     - 336
+     - 158
+     - +0.05 ns
+
+The route started from 34,269 markers after its first pass and needed all
+16 passes: it stood at 444 after 14 (the first attempt at ten threads had
+the same counts and was stopped there) and ended at 336. The old keep rule
+would have kept it too. The stage took 2 h 5 min.
+
+Sign-off
+========
+
+.. image:: diodes_ports/layout.png
+   :alt: Routed lifted floorplan after the repair stage with diodes and port buffers
+
+The finish stage (eight threads; 85 nets renamed; setup -1.35 ns, TNS
+-31.4 ns, hold -0.05 ns on its extracted wires), the GDS stream and a full
+sign-off run (``signoff run signoff/ophelia.toml -D
+build=build/ophelia_lpr -j 10 --record``) followed. The route is the
+lifted run's (routing stage of commit ``fdf3efa``, without this
+revision's port vias), so the met3 markers beside the result ports
+remain in it; the repair stage is that of commit ``e7cc26c`` and the
+finish stage is unchanged. It is recorded in ``runs/signoff.csv``. It is
+not a ``make signoff`` from a clean checkout, whose routing stage would
+also take out the port vias.
+
+``SIGNOFF OPEN``: 22 checks passed, every failing check pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Lifted run (repair stage of commit ``cba2fb9``)
+     - This run (repair stage of commit ``e7cc26c``)
+   * - setup at ss
+     - -2.70 ns, 176 endpoints, TNS -192.8 ns
+     - -1.41 ns, 46 endpoints, TNS -34.9 ns (``u_regs/cone_sin[9]`` to
+       the input unit's ``tree_carry[17]``); passes at tt and ff
+   * - hold, removal, recovery
+     - pass at every corner in both modes
+     - pass at every corner in both modes (worst hold +0.030 ns at ff)
+   * - slew and capacitance pins at ss
+     - 2,513 (worst 9.75 ns) and 53
+     - 2,735 (worst 4.24 ns, ``u_input/place24251``) and 40
+   * - port buffers
+     - 5 ports meet logic
+     - passes
+   * - clock-pin slew at tt
+     - 344 ps on 79 pins
+     - 347 ps on 83 pins
+   * - antenna
+     - 791 nets
+     - 158 nets
+   * - routing
+     - 339 violations, 13 shorts
+     - 335 violations (265 met4 spacing at the macros' pin edges, 26 met3
+       beside the result ports), 18 shorts
+   * - drc
+     - 62 markers
+     - 58 (18 m4.1 and 9 m4.2 at the macros' east pin edges, 16 m3.2 at
+       the result ports, 11 m1.2, 3 m2.2, one npc.2)
+   * - lvs
+     - 13 shorts
+     - 16 shorts (logic nets on unconnected ``dout0`` pins)
+   * - wire length, power
+     - 4.13 m, 85.0 mW
+     - 3.98 m, 84.7 mW
+
+Setup improved, although the stage repairs no setup. The wire length fell
+by 3.7%, and the worst path now starts at ``u_regs/cone_sin[9]``; which of
+the 2,901 rerouted nets account for the gain was not traced. The worst
+slew net moved from bank 1's read detour (9.75 ns) to a 4.24 ns net in the
+input unit, but more pins are over the limit. Of the 158 antenna nets
+left, sign-off names first ``net2709`` on met2 (ratio 508 against 400),
+``ahb_wdata[0]`` on met4 behind a hold buffer (1,891) and ``bank_busy[4]``
+on met3 (437); the diode repair ran once and took no net that already had
+a diode (GRT-0243). The met4 pin-edge markers and the ``dout0`` shorts are
+unchanged in kind.
