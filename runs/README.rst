@@ -451,6 +451,15 @@ extracted ones, except the last row, which is sign-off's.
      - 468 router markers
      - die 4,708,760 um2
      - ``diodes_ports.rst``
+   * - lifted route with the repair stage's antenna diodes and port buffers (commit ``e7cc26c``)
+     - sign-off (recorded)
+     - -1.41 (sign-off)
+     - -34.9
+     - +0.030 (sign-off)
+     - 144 at the global-routing stage
+     - 411 router markers, 336 after repair; 58 DRC markers
+     - die 4,708,760 um2
+     - ``diodes_ports.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

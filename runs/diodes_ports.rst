@@ -211,3 +211,29 @@ left, sign-off names first ``net2709`` on met2 (ratio 508 against 400),
 on met3 (437); the diode repair ran once and took no net that already had
 a diode (GRT-0243). The met4 pin-edge markers and the ``dout0`` shorts are
 unchanged in kind.
+
+Project checks
+==============
+
+On the run's final netlist and database (``REVISION=ophelia_lpr``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim``
+     - passes (eight chains of 1,022 or 1,023 flops)
+   * - ``make xcheck``
+     - passes, 24,368 output checks, none unknown
+   * - ``make check-floorplan`` (routed)
+     - 77,373 items pass
+   * - ``make utilization``
+     - fails: 27.0% against 42 to 46% (aspect 1.35 passes)
+   * - ``make cell-count``
+     - fails: 67,818 logic cells in the database against at most 57,724
+       (the synthesized 52,477 pass)
+   * - ``make clock-skew``
+     - fails: ``clk`` 3.39 ns over all sinks (registers 0.98 ns, clock
+       gates 2.66 to 5.28 ns, macros 4.19 to 6.05 ns), ``ahb_clk`` 0.62 ns,
+       against 0.4 ns

@@ -14,17 +14,18 @@ map banks), clocked at 75 MHz at ss_100C_1v60, with an AHB-Lite register port
 on the 50 MHz fabric clock. The block has one level, so its sign-off timing
 is flat timing of the whole layout.
 
-![Routed wide floorplan with the macros lifted after placement: ten macros in five columns, 87.16 um bank channels, the central channel between the rows](runs/macro_lift/layout.png)
+![Routed wide floorplan with the macros lifted after placement: ten macros in five columns, 87.16 um bank channels, the central channel between the rows](runs/diodes_ports/layout.png)
 
 ## Targets and results
 
-The figures come from the full sign-off run of the lifted route (run
-record *Macro lift after placement, clock trims*, section Sign-off): the
-flow's floorplan and placement as at commit `977d3e6`, the clock-tree stage
-of commit `81d8bc0` (macros lifted 0.575 um after placement, clock trims,
-hold with the shift mode's checks), the unchanged global-routing and
-routing stages, the repair stage of commit `cba2fb9` and the finish stage,
-GDS and sign-off run of commit `758241e`. It is recorded in
+The figures come from the full sign-off run of the repaired lifted route
+(run record *Port vias, pin-edge access, diodes, port buffers*, section
+Sign-off): the flow's floorplan and placement as at commit `977d3e6`, the
+clock-tree stage of commit `81d8bc0` (macros lifted 0.575 um after
+placement, clock trims, hold with the shift mode's checks), the routing
+stage of commit `fdf3efa` (without the port vias of commit `1ccc2b5`), the
+repair stage of commit `e7cc26c` (antenna diodes, port buffers) and the
+finish stage of commit `758241e`. It is recorded in
 `runs/signoff.csv` and ended SIGNOFF OPEN, every failing check being a
 pending row. It is not a `make signoff` from a clean checkout, which would
 rebuild the same stages from the same scripts. Timing and power through
@@ -32,28 +33,28 @@ the SRAMs rest on their typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -2.70 ns (176 endpoints, bank 1's read data from its macro's `dout1` to its read flop, behind a net round the macro); passes at tt and ff | `signoff`, slack |
-| Hold at every corner | no negative slack | passes at every corner in both modes (worst +0.017 ns at tt), removal and recovery too (estimates where an SRAM is on the path) | `signoff`, slack |
+| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -1.41 ns (46 endpoints, TNS -34.9 ns, from `u_regs/cone_sin[9]` to the input unit's adder tree); passes at tt and ff | `signoff`, slack |
+| Hold at every corner | no negative slack | passes at every corner in both modes (worst +0.030 ns at ff), removal and recovery too (estimates where an SRAM is on the path) | `signoff`, slack |
 | End marker to result, 512 hits | at most 2,048 cycles | 1,755 cycles | bench `workload` |
 | Hit throughput | 64 / `LANES` cycles a hit, stalls included | 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles; ECO 1 and ECO 2: 30.4 and 32.295, 1.2% | bench `workload` of each revision |
-| Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | 52,477 synthesized (passes); 67,810 logic cells in the final database, +29% against at most +10% | `make cell-count` |
+| Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | 52,477 synthesized (passes); 67,818 logic cells in the final database, +29% against at most +10% | `make cell-count` |
 | Starting utilization | 44% | 27.0% (synthesized cells over core less macros); three attempts at 44% overflowed or failed | `make utilization`, `runs/floorplan_attempts.rst` |
 | Outline | at most 4,030,000 um2, about 1.4:1 | 2,525.4 x 1,864.6 um, 4,708,760 um2, 1.35:1 | `signoff`, goals |
-| Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check (CI and on the final database: 77,365 items pass) |
+| Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check (CI and on the final database: 77,373 items pass) |
 | Signals on met1 to met4, power on met5 | | as specified | `signoff`, routing |
 | Global routing | no overflow | 144 at the global-routing stage (197 before the lift), none in the south macros' top pin-edge rows; 49 at channel mouths, the rest on 19 nets across the north macros | `runs/macro_lift.rst` |
-| Routing, DRC, LVS | clean | 339 router violations (283 met4 spacing at the macros' pin edges) and 13 shorts; 62 DRC markers; LVS 13 shorts (logic nets on unconnected `dout0` pins), no opens, no faults at the macros' edges | `signoff`, routing, drc, lvs |
-| Antennas | clean | 791 nets over the rule; diode repair waits for a route without overflow | `signoff`, antenna |
+| Routing, DRC, LVS | clean | 335 router violations (265 met4 spacing at the macros' pin edges, 26 met3 beside the result ports) and 18 shorts; 58 DRC markers; LVS 16 shorts (logic nets on unconnected `dout0` pins), no opens, no faults at the macros' edges | `signoff`, routing, drc, lvs |
+| Antennas | clean | 158 nets over the rule after one round of diodes (791 before) | `signoff`, antenna |
 | Static IR drop | 3% per rail at 2 mW a macro | 0.29% | `signoff`, ir |
-| Power | | 85.0 mW (estimate) | `signoff`, power |
+| Power | | 84.7 mW (estimate) | `signoff`, power |
 | Bench on RTL and on the final netlist | every run passes | 12 of 12 on both (the synthesized and the final netlist, four seeds each) | `signoff`, bench and gatesim |
 | Equivalence of the final netlist | | passes against the synthesized netlist, and the netlist against the RTL | `signoff`, equiv and rtl |
 | Coverage | 90% of lines and branches | 100% of 1,427 lines and of 796 branches, one exclusion | `signoff`, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff`, mutants |
 | Planted faults | each caught | 2 of 2 | `signoff`, faults |
-| Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` on the lifted run's final netlist |
-| No unknown control output after reset | | passes, 24,368 checks | `make xcheck` on the lifted run's final netlist |
-| Clock skew | within the port budgets | port skew passes at every corner (`clk` 0.24 ns at ss against 0.5 ns); clock-pin slew 344 ps at tt on 79 pins; on extracted parasitics `clk` 4.39 ns over all sinks, 1.03 ns over registers (clock gates and macro clock pins spread wider), `ahb_clk` 0.63 ns | `signoff`, clocks; `make clock-skew` |
+| Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` on the repaired lifted run's final netlist |
+| No unknown control output after reset | | passes, 24,368 checks | `make xcheck` on the repaired lifted run's final netlist |
+| Clock skew | within the port budgets | port skew passes at every corner (`clk` 0.25 ns at ss against 0.5 ns); clock-pin slew 347 ps at tt on 83 pins; on extracted parasitics `clk` 3.39 ns over all sinks, 0.98 ns over registers (clock gates and macro clock pins spread wider), `ahb_clk` 0.62 ns | `signoff`, clocks; `make clock-skew` |
 
 ## Documents
 
@@ -104,47 +105,48 @@ Floorplan and Netlist freeze).
 
 ## Status
 
-Figures in this README come from commit `758241e` and the runs it names;
-the records were written at the commit that follows it.
+Figures in this README come from commit `e7cc26c` and the runs it names;
+the records were written at the commits that follow it.
 
 The design is not signed off. The last full sign-off run is that of the
-lifted route (run record *Macro lift after placement, clock trims*),
-recorded in `runs/signoff.csv`: SIGNOFF OPEN, with 22 checks passed (among
-them the bench on RTL and on the final netlist, equivalence, the netlist
-against the RTL, crossings, coverage, mutants, planted faults, drop, power
-and the constraints) and every failing check pending. Hold, removal and
-recovery now pass at every corner in both modes, and the port skew of
-both clocks passes. The project's own checks on that database are listed
-with their results in the record: scan shift, the four-state reset and
-the floorplan check pass; utilization, cell count and clock skew fail.
-The sign-off timing is flat timing of the whole layout, since the block
-has one level. The committed flow has not been run from a clean checkout
-to GDS; CI runs it through placement with the floorplan check and the
-early sign-off.
+repaired lifted route (run record *Port vias, pin-edge access, diodes,
+port buffers*), recorded in `runs/signoff.csv`: SIGNOFF OPEN, with 22
+checks passed (among them the bench on RTL and on the final netlist,
+equivalence, the netlist against the RTL, crossings, coverage, mutants,
+planted faults, drop, power and the constraints) and every failing check
+pending. Hold, removal and recovery pass at every corner in both modes,
+the port skew of both clocks passes, and every input port is buffered.
+The project's own checks on that database are listed with their results
+in the record: scan shift, the four-state reset and the floorplan check
+pass; utilization, cell count and clock skew fail. The sign-off timing is
+flat timing of the whole layout, since the block has one level. The
+recorded route predates the routing stage's port vias (commit `1ccc2b5`),
+so its met3 markers beside the result ports remain. The committed flow
+has not been run from a clean checkout to GDS; CI runs it through
+placement with the floorplan check and the early sign-off.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup -2.70 ns at ss on 176 endpoints, 2,513 slew and 53 capacitance
-  pins. The worst path and the worst slew are bank 1's read nets from its
-  macro's `dout1` pins on the west edge round the macro (guides of up to
-  6.8 mm), and 19 nets that the global route sends across the north
-  macros. The repair stage repairs slew and hold only: inside the router's
-  incremental mode `repair_timing -setup` stops (GRT-0703), and a full
-  global route after it doubled the changed nets' detours (-13.26 ns in
-  an earlier run).
+- Setup -1.41 ns at ss on 46 endpoints (TNS -34.9 ns), 2,735 slew and 40
+  capacitance pins. The worst path starts at `u_regs/cone_sin[9]`; the
+  global route still sends 19 nets across the north macros and 89 nets
+  over three times their half-perimeter. The repair stage repairs slew
+  and hold only: inside the router's incremental mode `repair_timing
+  -setup` stops (GRT-0703), and a full global route after it doubled the
+  changed nets' detours (-13.26 ns in an earlier run).
 - Global routing ends with 144 overflow. The clock-tree stage lifts the
   macros 0.575 um after placement, which cleared the top pin-edge rows
   (197 before); 49 are left at the channel mouths and the rest on the
   nets across the north macros.
-- Detailed routing: 339 router violations, 283 of them met4 spacing at the
-  macros' pin edges, where the west edges' wide blockage asks for a track
-  within 0.07 um and the bank channels would have to change by 0.10 um;
-  62 DRC markers; 13 LVS shorts, which join logic wires to the macros'
-  unconnected `dout0` pins; 791 antenna nets, whose diode repair waits for
-  a global route without overflow.
-- Clocks: clock-pin slew 344 ps at tt on 79 pins; on extracted parasitics
-  the clock gates and macro clock pins spread from 2.74 to 7.13 ns against
-  the registers' 4.30 to 5.33 ns (`make clock-skew`).
+- Detailed routing: 335 router violations, 265 of them met4 spacing at
+  the macros' pin edges, 0.35 um from the macro's blockage strips where
+  0.40 um is needed; a track nearer the edge and blockages between the
+  pin stubs both routed worse. 58 DRC markers; 16 LVS shorts, which join
+  logic wires to the macros' unconnected `dout0` pins; 158 antenna nets
+  after one round of diodes.
+- Clocks: clock-pin slew 347 ps at tt on 83 pins; on extracted parasitics
+  the clock gates and macro clock pins spread from 2.66 to 6.05 ns against
+  the registers' 4.22 to 5.20 ns (`make clock-skew`).
 - The specified outline (at most 4,030,000 um2, 44%) overflowed at early
   global routing by 128,807 to 152,630 in three attempts, so the block is
   built on 2,525.4 x 1,864.6 um (27.0%, 1.35:1, inside the accepted 1.3 to
@@ -161,19 +163,10 @@ Open, each listed in `signoff/pending` with its figure:
   revisions are not signed off, and the hand-off of both revisions and
   release 1.0 are not done.
 
-Since commit `758241e` the routing stage takes out the supply via stacks
-beside the met3 result ports (no router marker there in two routes of the
-lifted global route, 25 before), and the repair stage puts in antenna
-diodes from the detailed wires (2,684 on the lifted route) and a buffer at
+Changed in this revision: the routing stage takes out the supply via
+stacks beside the met3 result ports (no router marker there in two routes
+of the lifted global route, 25 before); the repair stage puts in antenna
+diodes from the detailed wires (antenna nets 791 to 158) and a buffer at
 each of the five unbuffered inputs, and counts router markers and antenna
-nets together in its keep rule (run record *Port vias, pin-edge access,
-diodes, port buffers*). No sign-off run of these stages is recorded yet,
-so the figures above do not include them. Two changes of the macros'
-met4 pin access routed worse and are not kept.
-
-Changed in the revision of commit `758241e`: the macros are lifted after placement
-(global-route overflow 197 to 144), the clock tree gets trim buffers (port
-skew passes, register spread 3.00 to 1.03 ns), hold repair sees the shift
-mode's checks, and the repair stage routes only what it changes (hold
-closes at every corner and mode; setup -3.33 to -2.70 ns against the
-unrepaired stretch-track route).
+nets together in its keep rule. On the lifted route, setup went from
+-2.70 to -1.41 ns and the wire length from 4.13 to 3.98 m.
