@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] ophelia shift_hold.tcl]
 
 open_stage $env(STAGE_INPUT)
 set_dont_use $dont_use
+set_dont_use $::repair_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Macros lifted off the tile lines, with their supply straps
@@ -128,7 +129,7 @@ report_worst_slack -min
 # Timing repair at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 20
 shift_hold_checks
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose

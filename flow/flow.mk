@@ -24,7 +24,7 @@ SRAM_FLOW_LIBS := build/flow/$(SRAM)_slow.lib build/flow/$(SRAM)_fast.lib
 SRAM_FLOW_LEF := build/flow/$(SRAM).lef
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan place cts grt route route-repair finish picture route-early flow-report check-floorplan flow-hash-force
+.PHONY: synth floorplan place cts grt route route-repair route-eco finish picture route-early flow-report check-floorplan flow-hash-force
 
 flow-hash-force:
 
@@ -43,7 +43,8 @@ $(eval $(call stage_hash,cts,$(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/ophelia
 $(eval $(call stage_hash,grt,$(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl flow/ophelia/tracks.tcl flow/ophelia/pin_clearance.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-repair,$(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/route_repair.tcl flow/route_lib.tcl flow/ophelia/port_buffers.tcl flow/ophelia/shift_hold.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
-$(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_3_repair.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,route-eco,$(FLOW_BUILD)/5_3_repair.odb flow/extract.tcl flow/route_eco.tcl flow/route_lib.tcl flow/ophelia/pin_clearance.tcl flow/ophelia/port_buffers.tcl flow/ophelia/shift_hold.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_4_eco.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl flow/ophelia/routing.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 
@@ -122,12 +123,23 @@ $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_HASHES)/route-repair
 	STAGE_INPUT=$(FLOW_BUILD)/5_route.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) SPEF_DIR=$(FLOW_BUILD)/repair \
 	    FLOW_THREADS=$(REPAIR_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_3_repair.log flow/route_repair.tcl
 
+# ECO stage on the repaired route: extracted parasitics again, detoured
+# nets, electrical, setup and hold repair, incremental routing
+route-eco: $(FLOW_BUILD)/5_4_eco.odb
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_HASHES)/route-eco
+	@mkdir -p $(FLOW_LOGS)
+	STAGE_INPUT=$(FLOW_BUILD)/5_3_repair.odb SPEF_DIR=$(FLOW_BUILD)/eco \
+	    FLOW_THREADS=$(REPAIR_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_4_extract.log flow/extract.tcl
+	STAGE_INPUT=$(FLOW_BUILD)/5_3_repair.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) SPEF_DIR=$(FLOW_BUILD)/eco \
+	    FLOW_THREADS=$(REPAIR_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_4_eco.log flow/route_eco.tcl
+
 # Final database, DEF, netlist and parasitics
 finish: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_HASHES)/finish
 	@mkdir -p $(FLOW_LOGS)
-	STAGE_INPUT=$(FLOW_BUILD)/5_3_repair.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	STAGE_INPUT=$(FLOW_BUILD)/5_4_eco.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
 	    FLOW_THREADS=$(GRT_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # Picture of the final layout

@@ -6,6 +6,7 @@ open_stage $env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
+set_dont_use $::repair_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir

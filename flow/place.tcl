@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] lib scan.tcl]
 
 open_stage $env(STAGE_INPUT)
 set_dont_use $dont_use
+set_dont_use $::repair_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Global placement
@@ -199,7 +200,7 @@ detailed_placement -max_displacement {1000 200}
 # Timing repair at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -repair_tns 10
-repair_timing -hold -hold_margin 0.05
+repair_hold -hold_margin 0.05
 detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] ophelia shift_hold.tcl]
 read_timing_libraries
 read_db $env(STAGE_INPUT)
 set_dont_use $dont_use
+set_dont_use $::repair_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::clock_tree_built 1
 read_constraints
@@ -125,7 +126,7 @@ source [file join [file dirname [info script]] ophelia port_buffers.tcl]
 buffer_input_ports sky130_fd_sc_hd__buf_2
 repair_design -slew_margin 10 -cap_margin 10
 shift_hold_checks
-repair_timing -hold -hold_margin 0.05
+repair_hold -hold_margin 0.05
 report_worst_slack -max
 report_worst_slack -min
 

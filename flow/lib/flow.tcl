@@ -38,6 +38,22 @@ proc save_stage {path} {
     puts "saved $path"
 }
 
+# Cells kept out of layout repair
+# The delay cells are no wire buffers. With wire models near the extracted
+# values, repair_design on the global route strung dozens of delay cells
+# (dlymetal6s2s_1, then with those barred dlygate4sd3_1 at 1.2 ns each)
+# in series along long nets, and setup at the global route read -73.6 and
+# -67.3 ns (run record *ECO stage on the routed database*, Wire models).
+# Only hold repair may use the dlygate cells (repair_hold).
+set ::repair_dont_use {sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clkdlybuf4s*}
+set ::hold_cells {sky130_fd_sc_hd__dlygate4sd*}
+
+proc repair_hold {args} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::hold_cells
+}
+
 # Wire models from the extraction rules
 # Each routing layer gets the resistance and the capacitance of a minimum
 # width wire at twice the minimum spacing, over the substrate, from the
@@ -71,19 +87,39 @@ proc layer_rc_from_rules {rules} {
     return $found
 }
 
+# Estimates from placement take the wire models of set_wire_rc, and
+# set_wire_rc -layers reads the technology LEF's values, not set_layer_rc's:
+# 0.079 fF/um for met2 and met3, where the rules give 0.188 at the slow
+# corner. On the repaired lifted route, 300 signal nets routed within 15%
+# of their pins' half perimeter had 2.65 times that estimate extracted at
+# the slow corner (0.208 fF/um) and 2.18 times at the fast one (run record
+# *ECO stage on the routed database*, Wire models), and the placement,
+# clock-tree and repair stages left 2,735 slew violations to the extracted
+# wires. So signal and clock wires get the mean of their layers' rule
+# values here, per corner, as global-route estimates already did.
 proc set_wire_models {} {
     global corners corner_rules signal_layers clock_layers
     set names {li1 met1 met2 met3 met4 met5}
     foreach corner $corners {
+        set layer_rc [dict create]
         dict for {level values} [layer_rc_from_rules $corner_rules($corner)] {
             lassign $values capacitance resistance
             set layer [lindex $names [expr {$level - 1}]]
             set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
+            dict set layer_rc $layer $values
+        }
+        foreach {kind layers} {signal {met2 met3} clock {met3 met4}} {
+            set capacitance 0.0
+            set resistance 0.0
+            foreach layer $layers {
+                lassign [dict get $layer_rc $layer] c r
+                set capacitance [expr {$capacitance + $c / [llength $layers]}]
+                set resistance [expr {$resistance + $r / [llength $layers]}]
+            }
+            set_wire_rc -$kind -corner $corner -capacitance $capacitance -resistance $resistance
         }
     }
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layers {met3 met4}
 }
 
 # Instances of one master

@@ -79,10 +79,11 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 |---|---|
 | `make test` | what CI runs (`.ci/run`): sign-off of the sources, bench, mutants and coverage, and beside it the flow through placement, the early sign-off and the floorplan check |
 | `make signoff` | every stage from a clean checkout to GDS and both ECOs, the sign-off run of each revision recorded in `runs/signoff.csv`, and the project's own checks below on each revision (several hours) |
-| `make synth floorplan place cts grt route route-repair finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
+| `make synth floorplan place cts grt route route-repair route-eco finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
 | `make scan-sim`, `make xcheck` | shift through every scan chain, and the four-state reset simulation, on the routed netlist |
 | `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
 | `make route-repair` | antenna diodes on the detailed wires, a buffer at each input that reaches logic unbuffered, electrical and hold repair on extracted parasitics of the routed database (changed nets on Steiner estimates) inside the global router's incremental mode, and incremental detailed routing of the changed nets (`5_3_repair.odb`); the repaired route is kept only if it leaves no more router markers and antenna nets together than its input, which is otherwise handed on |
+| `make route-eco` | the ECO stage on the repaired route (`5_4_eco.odb`): its own extraction, a second round of diodes, electrical, setup and hold repair on the extracted parasitics (changed nets on Steiner estimates) before the global router's incremental mode, the created nets made again inside that mode so that they get guides, a check that every changed net has guides, and incremental detailed routing; kept on the same rule as the repair stage |
 | `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
 | `make handoff`, `make handoff-check` | for the base and ECO 2 revisions, in `build/handoff/base/` and `build/handoff/eco2/`: GDS, abstract LEF, Liberty at ss, tt and ff, the synthesized and final netlists, SPEF at each corner, the SDC of each mode and the reports; the check holds every view to its database |
 | `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
