@@ -520,3 +520,41 @@ their ``+test`` argument.
        nearest its pin.
      - repair stage of commit ``e7cc26c`` (run record *Port vias,
        pin-edge access, diodes, port buffers*)
+   * - 55
+     - Placement, the clock trees and every repair estimated wires with
+       ``set_wire_rc -layers``, which reads the technology LEF's 0.079
+       fF/um, while the routed wires extract at 0.208 fF/um at ss (2.65
+       times; 2.18 at ff). Repairs judged on the estimates left 2,735
+       slew pins at sign-off, and the trees were built on a third of their
+       wires' capacitance.
+     - major
+     - ``set_wire_models`` gives ``set_wire_rc`` the rule values of its
+       layers per corner (0.188 fF/um for met2 at ss); the same nets then
+       measure 1.20 times the estimate.
+     - run record *ECO stage on the routed database*, Wire models;
+       placement to global route with those models, same record
+   * - 56
+     - With wire models near the extracted values, ``repair_design`` on
+       the global route strung dozens of delay cells (``dlymetal6s2s_1``,
+       then ``dlygate4sd3_1``) in series along long nets: setup at the
+       global route read -73.6 and -67.3 ns.
+     - major
+     - Delay cells are kept out of every layout repair; only hold repair
+       may use the ``dlygate`` cells (``repair_hold``).
+     - run record *ECO stage on the routed database*, Placement to global
+       route with the rule wire models
+   * - 57
+     - The repair stage repairs no setup (inside the router's incremental
+       mode ``repair_timing -setup`` stops, GRT-0703) and adds diodes once;
+       setup missed by 1.41 ns and 158 antenna nets were left.
+     - major
+     - An ECO stage (``flow/route_eco.tcl``): electrical, setup and hold
+       repair on the repaired route's extracted parasitics before the
+       incremental mode, a second round of diodes, every net that the
+       repair created made again inside the mode so that it gets guides
+       (in its first run 26 such nets stayed open), and a check that every
+       changed net has guides before detailed routing.
+     - not met: on the repaired lifted route the stage's rerouted nets
+       took detours in the incremental global route and setup fell from
+       -1.35 to -5.32 ns (run record *ECO stage on the routed database*),
+       so the stage is not in the chain to the finish stage

@@ -44,7 +44,7 @@ $(eval $(call stage_hash,grt,$(FLOW_BUILD)/4_cts.odb flow/global_route.tcl flow/
 $(eval $(call stage_hash,route,$(FLOW_BUILD)/5_1_grt.odb flow/route.tcl flow/ophelia/tracks.tcl flow/ophelia/pin_clearance.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-repair,$(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/route_repair.tcl flow/route_lib.tcl flow/ophelia/port_buffers.tcl flow/ophelia/shift_hold.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-eco,$(FLOW_BUILD)/5_3_repair.odb flow/extract.tcl flow/route_eco.tcl flow/route_lib.tcl flow/ophelia/pin_clearance.tcl flow/ophelia/port_buffers.tcl flow/ophelia/shift_hold.tcl flow/ophelia/routing.tcl constraints/func.sdc $(FLOW_LIBRARY),))
-$(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_4_eco.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
+$(eval $(call stage_hash,finish,$(FLOW_BUILD)/5_3_repair.odb flow/finish.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,route-early,$(FLOW_BUILD)/3_place.odb flow/route_early.tcl flow/ophelia/routing.tcl $(FLOW_LIBRARY),))
 $(eval $(call stage_hash,report,$(FLOW_BUILD)/3_place.odb flow/report.tcl constraints/func.sdc $(FLOW_LIBRARY),))
 
@@ -124,7 +124,12 @@ $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_HASHES)/route-repair
 	    FLOW_THREADS=$(REPAIR_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/5_3_repair.log flow/route_repair.tcl
 
 # ECO stage on the repaired route: extracted parasitics again, detoured
-# nets, electrical, setup and hold repair, incremental routing
+# nets, electrical, setup and hold repair, incremental routing.
+# Not yet in the chain: the finish stage reads the repair stage's output.
+# On the lifted route the stage's rerouted nets took detours in the
+# incremental global route and setup fell from -1.35 to -5.32 ns by the
+# finish stage's extraction (run record *ECO stage on the routed
+# database*).
 route-eco: $(FLOW_BUILD)/5_4_eco.odb
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_HASHES)/route-eco
@@ -139,7 +144,7 @@ finish: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_HASHES)/finish
 	@mkdir -p $(FLOW_LOGS)
-	STAGE_INPUT=$(FLOW_BUILD)/5_4_eco.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
+	STAGE_INPUT=$(FLOW_BUILD)/5_3_repair.odb STAGE_OUTPUT=$@ REPORT_DIR=$(FLOW_REPORTS) \
 	    FLOW_THREADS=$(GRT_THREADS) $(OPENROAD) -no_init -no_splash -exit -log $(FLOW_LOGS)/6_finish.log flow/finish.tcl
 
 # Picture of the final layout

@@ -460,6 +460,33 @@ extracted ones, except the last row, which is sign-off's.
      - 411 router markers, 336 after repair; 58 DRC markers
      - die 4,708,760 um2
      - ``diodes_ports.rst``
+   * - ECO stage, first version, on the repaired lifted route (``ophelia_lpe``)
+     - sign-off (not recorded)
+     - -1.31 (sign-off)
+     - -30.0
+     - +0.047 (sign-off)
+     - 144 at the global-routing stage
+     - 284 router markers, 26 nets open; 33 DRC markers
+     - die 4,708,760 um2
+     - ``eco_stage.rst``
+   * - ECO stage of commit ``0d6df9a`` on the repaired lifted route (``ophelia_lpe4``)
+     - finish
+     - -5.32
+     - -230.5
+     - +0.05
+     - 144 at the global-routing stage
+     - 290 router markers, 148 antenna nets
+     - die 4,708,760 um2
+     - ``eco_stage.rst``
+   * - placement to global route with the rule wire models, commit ``0d6df9a`` (``ophelia_cal4``)
+     - global route (stopped in its repair)
+     - -0.32 (after the tree)
+     - -6.3
+     -
+     - 1,035
+     -
+     - die 4,708,760 um2
+     - ``eco_stage.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

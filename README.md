@@ -83,7 +83,7 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 | `make scan-sim`, `make xcheck` | shift through every scan chain, and the four-state reset simulation, on the routed netlist |
 | `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
 | `make route-repair` | antenna diodes on the detailed wires, a buffer at each input that reaches logic unbuffered, electrical and hold repair on extracted parasitics of the routed database (changed nets on Steiner estimates) inside the global router's incremental mode, and incremental detailed routing of the changed nets (`5_3_repair.odb`); the repaired route is kept only if it leaves no more router markers and antenna nets together than its input, which is otherwise handed on |
-| `make route-eco` | the ECO stage on the repaired route (`5_4_eco.odb`): its own extraction, a second round of diodes, electrical, setup and hold repair on the extracted parasitics (changed nets on Steiner estimates) before the global router's incremental mode, the created nets made again inside that mode so that they get guides, a check that every changed net has guides, and incremental detailed routing; kept on the same rule as the repair stage |
+| `make route-eco` | the ECO stage on the repaired route (`5_4_eco.odb`): its own extraction, a second round of diodes, electrical, setup and hold repair on the extracted parasitics (changed nets on Steiner estimates) before the global router's incremental mode, the created nets made again inside that mode so that they get guides, a check that every changed net has guides, and incremental detailed routing; kept on the same rule as the repair stage. Not yet in the chain to `finish`, which reads `5_3_repair.odb`: on the lifted route its rerouted nets took detours and setup fell to -5.32 ns |
 | `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
 | `make handoff`, `make handoff-check` | for the base and ECO 2 revisions, in `build/handoff/base/` and `build/handoff/eco2/`: GDS, abstract LEF, Liberty at ss, tt and ff, the synthesized and final netlists, SPEF at each corner, the SDC of each mode and the reports; the check holds every view to its database |
 | `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
@@ -134,7 +134,10 @@ Open, each listed in `signoff/pending` with its figure:
   over three times their half-perimeter. The repair stage repairs slew
   and hold only: inside the router's incremental mode `repair_timing
   -setup` stops (GRT-0703), and a full global route after it doubled the
-  changed nets' detours (-13.26 ns in an earlier run).
+  changed nets' detours (-13.26 ns in an earlier run). The ECO stage
+  added since repairs setup before that mode, but on the lifted route its
+  rerouted nets took detours and setup fell to -5.32 ns, so it is not in
+  the chain to `finish`.
 - Global routing ends with 144 overflow. The clock-tree stage lifts the
   macros 0.575 um after placement, which cleared the top pin-edge rows
   (197 before); 49 are left at the channel mouths and the rest on the
@@ -164,10 +167,18 @@ Open, each listed in `signoff/pending` with its figure:
   revisions are not signed off, and the hand-off of both revisions and
   release 1.0 are not done.
 
-Changed in this revision: the routing stage takes out the supply via
-stacks beside the met3 result ports (no router marker there in two routes
-of the lifted global route, 25 before); the repair stage puts in antenna
-diodes from the detailed wires (antenna nets 791 to 158) and a buffer at
-each of the five unbuffered inputs, and counts router markers and antenna
-nets together in its keep rule. On the lifted route, setup went from
--2.70 to -1.41 ns and the wire length from 4.13 to 3.98 m.
+Changed in this revision (run record *ECO stage on the routed database*):
+the flow's wire models read the extraction rules (placement, the trees and
+every repair had estimated wires from the technology LEF at 0.079 fF/um,
+against 0.208 fF/um extracted), and delay cells are kept out of every
+layout repair but hold repair. An ECO stage (`make route-eco`) repairs
+slew, setup and hold on the repaired route's extracted parasitics and adds
+a second round of diodes; it is not in the chain to `finish`. None of this
+is in the recorded sign-off run above. On the repaired lifted route the
+stage, with every changed net given guides, left 290 router markers and
+148 antenna nets against 336 and 158, but its rerouted nets took detours
+in the incremental global route and setup by the finish stage's
+extraction fell from -1.35 to -5.32 ns. With the rule wire models, the
+placement-to-global-route stages have not yet given a global route as good
+as the lifted run's (1,035 overflow against 144 in the last attempt).
+These runs used the scripts of commit `0d6df9a`.
