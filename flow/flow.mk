@@ -58,10 +58,19 @@ build/flow/$(SRAM)_%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(
 # SRAM abstract for the flow
 # The kit's LEF gives the macro's inputs no gate area, so antenna checks and
 # repair would pass nets into it that break the rule in the GDS. Each input
-# pin gets the gate area of a small cell's input.
-$(SRAM_FLOW_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+# pin gets the gate area of a small cell's input. Its met4 obstruction also
+# reaches to 0.62 um of the pin edges, where the GDS has nothing but the
+# pins' own wires, and the router kept wide-metal spacing from it (see
+# flow/sram_abstract.py). The copy is held to the GDS before use.
+SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(SRAM_FLOW_LEF): $(SRAM_KIT_LEF) $(SRAM_GDS) flow/sram_abstract.py flow/check_abstract.py
 	@mkdir -p $(@D)
-	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	$(PYTHON) flow/sram_abstract.py $< $@.tmp
+	$(KLAYOUT_PYTHON) flow/check_abstract.py $@.tmp $(SRAM_GDS) $(SRAM)
+	mv $@.tmp $@
 
 # Synthesis
 synth: $(FLOW_BUILD)/1_synth.v

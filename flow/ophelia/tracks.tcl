@@ -2,24 +2,24 @@
 #
 # Turned R90, each SRAM's met4 data and address pins are stubs 1.06 um deep
 # and 0.38 um tall on its west and east edges. The router reaches them along
-# a met4 track that crosses the stub, and the macro's met4 blockage begins
-# 0.62 um inside the outline. With one track pattern across the die, the
-# macro's width (416.54 um, 0.70 um past a whole number of 0.92 um pitches)
-# put that track 0.35 or 0.81 um inside the edge, and 1,292 of the wide
-# floorplan's 1,356 router markers lay there (run record *Bank channels*,
-# Router violations at the macros' met4 pin edges).
+# a met4 track that crosses the stub. With one track pattern across the die,
+# the macro's width (416.54 um, 0.70 um past a whole number of 0.92 um
+# pitches) put that track 0.35 or 0.81 um inside the edge, and 1,292 of the
+# wide floorplan's 1,356 router markers lay there (run record *Bank
+# channels*, Router violations at the macros' met4 pin edges).
 #
 # So met4 gets one track pattern for each stretch between the middles of
 # two neighbouring macro columns, phased so that a track lies within the
 # window below inside both macro edges that the stretch holds, each edge
-# taking half of what the channel leaves. The west edges' blockage is wide
-# and asks for 0.40 um, which a track within 0.07 um would keep, but with
-# 0.17 um then left for the east edges the route ended far worse (run
-# record *Macro pin-edge tracks*). A channel that leaves a depth outside
-# the window stops the procedure. Over the macros' middles, where the macro
-# blocks met4, two patterns meet at least one pitch apart. The
-# non-preferred (y) pattern stays as make_tracks made it. Global routing
-# reads the first pattern's pitch, which is unchanged.
+# taking half of what the channel leaves. A track nearer the edge leaves
+# the wire too little of the stub (NS Metal at 0.03 and 0.07 um), and a
+# deeper one took the wire against the kit's met4 blockage, 0.62 um in,
+# which the flow's abstract now cuts back to 2 um (flow/sram_abstract.py,
+# run record *SRAM abstract at the pin edges*). A channel that leaves a
+# depth outside the window stops the procedure. Over the macros' middles,
+# where the macro blocks met4, two patterns meet at least one pitch apart.
+# The non-preferred (y) pattern stays as make_tracks made it. Global
+# routing reads the first pattern's pitch, which is unchanged.
 set macro_edge_track_window {0.05 0.17}
 
 proc macro_edge_tracks {master_name} {

@@ -143,3 +143,23 @@ and counts the markers that name a macro or its pins. The macro outlines
 are those of the `wide` floorplan. It is a report, not a check: it exits
 non-zero only when the report has no markers or a marker without a box
 (seen on a one-marker file without its box).
+
+## Pin access at a turned SRAM
+
+`scripts/phys/pin_access/run.sh NAME LEF WEST EAST` builds a small case
+in `build/pin_access/NAME/`: one SRAM turned R90 as in the north row, the
+89 flops that drive or read its used pins, the block's rails and channel
+straps, and met4 tracks in two patterns, WEST and EAST um inside the
+macro's west and east edges. It places, routes (ten passes, four threads)
+and counts the router's markers by macro edge, layer and type
+(`markers.py`, which stops on a marker it cannot read). A run takes a few
+minutes, so abstracts and track depths are compared here before the full
+design is routed.
+
+## A new SRAM abstract on an existing database
+
+`DB=... LEF=... OUT=... openroad -exit scripts/phys/reabstract.tcl` gives
+the SRAM instances of a database the master of another abstract with the
+same pins, keeping the module hierarchy, placement and global-route
+guides. It serves to route an existing global route with a changed
+abstract. The flow itself reads its abstract from the floorplan on.
