@@ -72,6 +72,26 @@ foreach net [$block getNets] {
     }
 }
 
+# Nets in the routing stage's markers
+# They are routed again with the repair's nets, on guides of their own.
+# In a first route of the lifted global route with the flow's SRAM
+# abstract, 26 of 45 markers named one net that the router had taken over
+# the north end of a macro (run record *SRAM abstract at the pin edges*).
+set file [open [file join $report_dir route_drc.rpt]]
+set route_report [read $file]
+close $file
+set marker_nets [dict create]
+foreach {match name} [regexp -all -inline {net:(\S+)} $route_report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "route repair: no net $name of the routing stage's markers"
+    }
+    if {![$net isSpecial] && [llength [$net getITerms]] > 0} {
+        dict set marker_nets $name $net
+    }
+}
+puts "route repair: [dict size $marker_nets] signal nets in the routing stage's markers"
+
 # Antenna diodes
 # Read without a global route, repair_antennas checks the detailed wires
 # and only puts in and legalizes its diodes: 55 s on the lifted route,
@@ -107,11 +127,21 @@ repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
 # a global route without detours.
 remove_fillers
 source [file join [file dirname [info script]] ophelia routing.tcl]
+# The incremental route runs without the layer reserves, which the global
+# route keeps for the detailed router's access to a whole design. On the
+# lifted route with the flow's SRAM abstract the stage's detailed route
+# ended at 39 markers with them and at 1 without; setup by the finish
+# stage's extraction moved from -4.88 to -4.13 ns, its total from -218.9
+# to -294.6 ns, and 379 nets against 424 still took detours (run record
+# *SRAM abstract at the pin edges*).
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
 global_route -start_incremental -congestion_iterations 40 -resistance_aware -allow_congestion
 est::set_parasitics_src placement
 
-# The diodes' nets join the router's changed nets, since they changed
-# before its incremental mode began.
+# The diodes' nets and the marker nets join the router's changed nets,
+# since they changed before its incremental mode began or not at all.
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
@@ -121,6 +151,11 @@ foreach inst [$block getInsts] {
             $iterm connect $net
         }
     }
+}
+dict for {name net} $marker_nets {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
 }
 source [file join [file dirname [info script]] ophelia port_buffers.tcl]
 buffer_input_ports sky130_fd_sc_hd__buf_2
@@ -163,6 +198,12 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+foreach name [dict keys $marker_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
         dict set changed $name $net
     }
 }

@@ -1,5 +1,5 @@
-# Pin-access test case: one turned SRAM, its flops, the channel straps, and
-# met4 tracks at set depths inside its west and east edges
+# Pin-access test case: one turned SRAM (ORIENT, R90 by default), its flops,
+# the channel straps, and met4 tracks at set depths inside its west and east edges
 source [file join [file dirname [info script]] .. .. .. flow ophelia setup.tcl]
 set out_dir $env(OUT_DIR)
 set_thread_count 4
@@ -15,7 +15,7 @@ link_design pin_access
 initialize_floorplan -site $site -die_area {0 0 1000 800} -core_area {0.46 10.88 999.54 789.12}
 set block [ord::get_db_block]
 set macro [$block findInst u_sram]
-$macro setOrient R90
+$macro setOrient [expr {[info exists env(ORIENT)] ? $env(ORIENT) : "R90"}]
 $macro setLocation [ord::microns_to_dbu 290.0] [ord::microns_to_dbu 60.26]
 $macro setPlacementStatus FIRM
 make_tracks
