@@ -558,3 +558,39 @@ their ``+test`` argument.
        took detours in the incremental global route and setup fell from
        -1.35 to -5.32 ns (run record *ECO stage on the routed database*),
        so the stage is not in the chain to the finish stage
+   * - 58
+     - The SRAM's LEF blocks met4 from 0.62 um inside its turned pin
+       edges, and joined with the array's blockage the router reads it as
+       metal over 3 um wide (0.40 um of spacing). A wire that covers a pin
+       stub keeps at most 0.32 um from it: 265 of the 335 router violations
+       at sign-off. The GDS has only the pins' own wires there, and the
+       LEF leaves 0.6 um of each pin's wire outside both pins and
+       obstructions.
+     - major
+     - The flow's copy of the abstract cuts the met4 obstruction back to
+       2.0 um from the pin edges and obstructs the pins' wires to there
+       (``flow/sram_abstract.py``); ``make`` holds it to the GDS
+       (``flow/check_abstract.py``, which fails on the kit's LEF).
+     - run record *SRAM abstract at the pin edges*
+   * - 59
+     - With the flow's SRAM abstract, the repair stage's incremental route
+       under the full route's layer reserves ended at 39 router markers
+       and left 2 LVS shorts, and the routing stage's own marker nets were
+       never routed again.
+     - major
+     - The repair stage routes the nets of the routing stage's markers
+       again with its changed nets, and its incremental global route runs
+       without the layer reserves: 1 marker, LVS clean.
+     - run record *SRAM abstract at the pin edges*, Repair without layer
+       reserves; the rerouted nets still detour (379 nets, setup -4.38 ns
+       at sign-off), not met
+   * - 60
+     - With the rule wire models, the global-routing stage's electrical
+       repair does not end: on the overflowing route the violating nets'
+       wires are a median 2.19 times their placement estimate, each pass
+       buffers the detours, and its legalization and incremental route
+       lengthen other nets (one pass: -179.89 ns).
+     - major
+     - Not fixed. A global route without the detours has to come first.
+     - run record *Electrical repair on global-route parasitics*, With the
+       rule wire models

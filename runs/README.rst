@@ -487,6 +487,42 @@ extracted ones, except the last row, which is sign-off's.
      -
      - die 4,708,760 um2
      - ``eco_stage.rst``
+   * - the same global route, one electrical repair pass (``ophelia_cal5``)
+     - global route
+     - -179.89
+     - -8,934.9
+     - -1.51
+     - 1,035 before the repair
+     -
+     - die 4,708,760 um2
+     - ``repair_grt.rst``
+   * - lifted global route with the flow's SRAM abstract, routing stage of commit ``305f97f`` (``ophelia_abs2``)
+     - detailed route
+     -
+     -
+     -
+     - 144 at the global-routing stage
+     - 52 router markers (411 with the kit's abstract), none at a macro
+     - die 4,708,760 um2
+     - ``sram_abstract.rst``
+   * - the same, repair stage under the layer reserves, recorded
+     - sign-off (SIGNOFF OPEN)
+     - -5.12 (sign-off)
+     - -250.3
+     - +0.038 (sign-off)
+     - 144 at the global-routing stage
+     - 39 router markers after repair; sign-off: 36 violations, 10 shorts, 13 DRC, 2 LVS shorts, 209 antenna nets
+     - die 4,708,760 um2
+     - ``sram_abstract.rst``
+   * - the same, repair stage of commit ``86e75fd`` (no layer reserves), recorded (``ophelia_abs3``)
+     - sign-off (SIGNOFF FAIL on the stale LVS row only)
+     - -4.38 (sign-off)
+     - -320.0
+     - +0.045 (sign-off)
+     - 144 at the global-routing stage
+     - 1 router marker; sign-off: 1 violation, no shorts, 2 DRC, LVS clean, 220 antenna nets
+     - die 4,708,760 um2
+     - ``sram_abstract.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

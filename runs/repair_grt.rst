@@ -172,3 +172,64 @@ The repair raises the overflow from 2,631 to 3,575 and the wire length by
 moved one cell by 208 um in the first pass, and that cell was not
 identified. Repair on global-route parasitics would likely be cheap on a
 route without overflow, but that case was not tried.
+
+With the rule wire models
+=========================
+
+Since commit ``0d6df9a`` the placement and tree stages estimate wires from
+the extraction rules, and the stage's two passes no longer end. On the
+committed flow's clock tree (``ophelia_cal4``, 1,035 overflow in the first
+global route, -6.57 ns) the first pass found 5,170 slew violations and put
+in 12,826 buffers on 1,714 nets, and legalizing them moved cells by 10.8 um
+on average (214 um at most) and raised the half-perimeter wire length by
+32%. The second pass then found 6,150 violations, put in 22,305 buffers on
+3,662 nets, and its legalization raised the wire length by 90%. Its
+incremental global route had not ended about 50 minutes later, when the
+run was stopped.
+
+A session that only read the tree's database and ran the stage's global
+route found 3,265 slew pins on 1,256 nets (623 on the placement
+estimates). Their wire capacitance on the global route is a median 2.19
+times their placement estimate (a tenth of them under 1.21, a tenth over
+4.85), so most of them are detoured, not underestimated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Half-perimeter (um)
+     - Wire, placement estimate (fF)
+     - Wire, global route (fF)
+   * - ``ahb_addr[8]`` (port to its input buffer)
+     - 150
+     - 27
+     - 854
+   * - ``cone_sin[8]`` (5 pins)
+     - 298
+     - 55
+     - 1,107
+   * - ``g_bank[1].u_bank/u_sram/net55130``
+     - 446
+     - 81
+     - 1,214
+
+Of the 1,256 nets, 510 are driven by the input unit's ``a222oi_1``
+multiplexers and 241 by ``buf_6`` repeaters of the placement repair. The
+repair buffers the detours, its legalization spreads the cells and
+lengthens other nets, and the next pass finds more to buffer. A global
+route without the detours comes first; until then the stage cannot repair
+on its own parasitics.
+
+The same stage with one pass (three threads, ``ophelia_cal5``) ended: its
+incremental global route after the 12,826 buffers left 9,169 slew and 657
+capacitance pins and setup at -179.89 ns (TNS -8,934.9 ns). The worst path
+runs through chains of ``clkbuf_2`` wire buffers in the input unit whose
+new nets were routed at 0.86 to 1.31 pF each, several millimetres of wire
+for buffers a few hundred micrometres apart::
+
+     1    0.86    7.05    7.72  189.58 ^ u_input/wire52119/X (sky130_fd_sc_hd__clkbuf_2)
+     1    1.31   10.58    5.78   36.77 ^ u_input/wire65108/X (sky130_fd_sc_hd__clkbuf_2)
+
+So the overflowing route detours the repair's own new nets too. The
+stage as committed keeps its two passes; it has not been run through with
+the rule wire models.

@@ -14,47 +14,48 @@ map banks), clocked at 75 MHz at ss_100C_1v60, with an AHB-Lite register port
 on the 50 MHz fabric clock. The block has one level, so its sign-off timing
 is flat timing of the whole layout.
 
-![Routed wide floorplan with the macros lifted after placement: ten macros in five columns, 87.16 um bank channels, the central channel between the rows](runs/diodes_ports/layout.png)
+![Routed wide floorplan with the flow's SRAM abstract: ten macros in five columns, 87.16 um bank channels, the central channel between the rows](runs/sram_abstract/layout.png)
 
 ## Targets and results
 
-The figures come from the full sign-off run of the repaired lifted route
-(run record *Port vias, pin-edge access, diodes, port buffers*, section
-Sign-off): the flow's floorplan and placement as at commit `977d3e6`, the
-clock-tree stage of commit `81d8bc0` (macros lifted 0.575 um after
-placement, clock trims, hold with the shift mode's checks), the routing
-stage of commit `fdf3efa` (without the port vias of commit `1ccc2b5`), the
-repair stage of commit `e7cc26c` (antenna diodes, port buffers) and the
-finish stage of commit `758241e`. It is recorded in
-`runs/signoff.csv` and ended SIGNOFF OPEN, every failing check being a
-pending row. It is not a `make signoff` from a clean checkout, which would
-rebuild the same stages from the same scripts. Timing and power through
-the SRAMs rest on their typical-only Liberty and are estimates.
+The figures come from the full sign-off run of the route with the flow's
+SRAM abstract (run record *SRAM abstract at the pin edges*, section Repair
+without layer reserves): the lifted run's floorplan, placement, clock
+tree and global route (commits `977d3e6` and `81d8bc0`), given the
+abstract of commit `305f97f` with `scripts/phys/reabstract.tcl`, and
+the routing, repair and finish stages as at commit `86e75fd`. It is
+recorded in
+`runs/signoff.csv` and ended SIGNOFF FAIL only because the pending row
+for LVS had nothing left to cover (LVS passed; the row is removed), every
+other failing check being a pending row. It is not a `make signoff` from
+a clean checkout, which would also rebuild the floorplan, placement, tree
+and global route with the current scripts. Timing and power through the
+SRAMs rest on their typical-only Liberty and are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -1.41 ns (46 endpoints, TNS -34.9 ns, from `u_regs/cone_sin[9]` to the input unit's adder tree); passes at tt and ff | `signoff`, slack |
-| Hold at every corner | no negative slack | passes at every corner in both modes (worst +0.030 ns at ff), removal and recovery too (estimates where an SRAM is on the path) | `signoff`, slack |
+| Core clock at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | WNS -4.38 ns (229 endpoints, TNS -320 ns, from `u_regs/trial_cos[180]` to the refinement's distance registers, on nets that the repair stage's incremental route detoured); passes at tt and ff | `signoff`, slack |
+| Hold at every corner | no negative slack | passes at every corner in both modes (worst +0.045 ns), removal and recovery too (estimates where an SRAM is on the path) | `signoff`, slack |
 | End marker to result, 512 hits | at most 2,048 cycles | 1,755 cycles | bench `workload` |
 | Hit throughput | 64 / `LANES` cycles a hit, stalls included | 30.5 cycles a hit on average, 32.357 in the slowest event (goal 32), 1.5% stall cycles; ECO 1 and ECO 2: 30.4 and 32.295, 1.2% | bench `workload` of each revision |
-| Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | 52,477 synthesized (passes); 67,818 logic cells in the final database, +29% against at most +10% | `make cell-count` |
+| Cell count | 52,477 at the netlist freeze (the estimate of about 38,000 is not reached at two lanes) | 52,477 synthesized (passes); 68,523 logic cells in the final database, +31% against at most +10% | `make cell-count` |
 | Starting utilization | 44% | 27.0% (synthesized cells over core less macros); three attempts at 44% overflowed or failed | `make utilization`, `runs/floorplan_attempts.rst` |
 | Outline | at most 4,030,000 um2, about 1.4:1 | 2,525.4 x 1,864.6 um, 4,708,760 um2, 1.35:1 | `signoff`, goals |
-| Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check (CI and on the final database: 77,373 items pass) |
+| Pins | hits west, results east, AHB north, clocks, resets and scan south | as specified | floorplan check (CI and on the final database: 78,078 items pass) |
 | Signals on met1 to met4, power on met5 | | as specified | `signoff`, routing |
 | Global routing | no overflow | 144 at the global-routing stage (197 before the lift), none in the south macros' top pin-edge rows; 49 at channel mouths, the rest on 19 nets across the north macros | `runs/macro_lift.rst` |
-| Routing, DRC, LVS | clean | 335 router violations (265 met4 spacing at the macros' pin edges, 26 met3 beside the result ports) and 18 shorts; 58 DRC markers; LVS 16 shorts (logic nets on unconnected `dout0` pins), no opens, no faults at the macros' edges | `signoff`, routing, drc, lvs |
-| Antennas | clean | 158 nets over the rule after one round of diodes (791 before) | `signoff`, antenna |
+| Routing, DRC, LVS | clean | 1 router violation (met4 spacing to `VGND` by a corner of `g_bank[0]`), no shorts, no opens; 2 DRC markers (m4.2 at the same spot, one npc.2); LVS passes | `signoff`, routing, drc, lvs |
+| Antennas | clean | 220 nets over the rule after one round of diodes (786 before) | `signoff`, antenna |
 | Static IR drop | 3% per rail at 2 mW a macro | 0.29% | `signoff`, ir |
-| Power | | 84.7 mW (estimate) | `signoff`, power |
+| Power | | 85.4 mW (estimate) | `signoff`, power |
 | Bench on RTL and on the final netlist | every run passes | 12 of 12 on both (the synthesized and the final netlist, four seeds each) | `signoff`, bench and gatesim |
 | Equivalence of the final netlist | | passes against the synthesized netlist, and the netlist against the RTL | `signoff`, equiv and rtl |
 | Coverage | 90% of lines and branches | 100% of 1,427 lines and of 796 branches, one exclusion | `signoff`, coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff`, mutants |
 | Planted faults | each caught | 2 of 2 | `signoff`, faults |
-| Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` on the repaired lifted run's final netlist |
-| No unknown control output after reset | | passes, 24,368 checks | `make xcheck` on the repaired lifted run's final netlist |
-| Clock skew | within the port budgets | port skew passes at every corner (`clk` 0.25 ns at ss against 0.5 ns); clock-pin slew 347 ps at tt on 83 pins; on extracted parasitics `clk` 3.39 ns over all sinks, 0.98 ns over registers (clock gates and macro clock pins spread wider), `ahb_clk` 0.62 ns | `signoff`, clocks; `make clock-skew` |
+| Scan | eight balanced chains, every chain shifts | 8 chains of 1,022 or 1,023 flops, all pass | `make scan-sim` on the recorded run's final netlist |
+| No unknown control output after reset | | passes, 24,368 checks | `make xcheck` on the recorded run's final netlist |
+| Clock skew | within the port budgets | port skew passes at every corner (`clk` 0.25 ns at ss against 0.5 ns); clock-pin slew 342 ps at tt on 79 pins; on extracted parasitics `clk` 3.39 ns over all sinks, 1.04 ns over registers (clock gates and macro clock pins spread wider), `ahb_clk` 0.64 ns | `signoff`, clocks; `make clock-skew` |
 
 ## Documents
 
@@ -82,7 +83,7 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 | `make synth floorplan place cts grt route route-repair route-eco finish gds` | the flow's stages into `build/ophelia/`; `FLOORPLAN_VARIANT` rebuilds the recorded floorplan attempts |
 | `make scan-sim`, `make xcheck` | shift through every scan chain, and the four-state reset simulation, on the routed netlist |
 | `make utilization`, `make cell-count`, `make clock-skew`, `make channel-census` | the plan's utilization by region and the outline, cells against the frozen netlist's 52,477, skew and insertion delay of each clock, and the nets across each cut of the central channel by unit pair |
-| `make route-repair` | antenna diodes on the detailed wires, a buffer at each input that reaches logic unbuffered, electrical and hold repair on extracted parasitics of the routed database (changed nets on Steiner estimates) inside the global router's incremental mode, and incremental detailed routing of the changed nets (`5_3_repair.odb`); the repaired route is kept only if it leaves no more router markers and antenna nets together than its input, which is otherwise handed on |
+| `make route-repair` | antenna diodes on the detailed wires, a buffer at each input that reaches logic unbuffered, electrical and hold repair on extracted parasitics of the routed database (changed nets on Steiner estimates) inside the global router's incremental mode (without its layer reserves), and incremental detailed routing of the changed nets and of the nets in the routing stage's markers (`5_3_repair.odb`); the repaired route is kept only if it leaves no more router markers and antenna nets together than its input, which is otherwise handed on |
 | `make route-eco` | the ECO stage on the repaired route (`5_4_eco.odb`): its own extraction, a second round of diodes, electrical, setup and hold repair on the extracted parasitics (changed nets on Steiner estimates) before the global router's incremental mode, the created nets made again inside that mode so that they get guides, a check that every changed net has guides, and incremental detailed routing; kept on the same rule as the repair stage. Not yet in the chain to `finish`, which reads `5_3_repair.odb`: on the lifted route its rerouted nets took detours and setup fell to -5.32 ns |
 | `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
 | `make handoff`, `make handoff-check` | for the base and ECO 2 revisions, in `build/handoff/base/` and `build/handoff/eco2/`: GDS, abstract LEF, Liberty at ss, tt and ff, the synthesized and final netlists, SPEF at each corner, the SDC of each mode and the reports; the check holds every view to its database |
@@ -106,51 +107,46 @@ Floorplan and Netlist freeze).
 
 ## Status
 
-Figures in this README come from commit `e7cc26c` and the runs it names;
-the records were written at the commits that follow it.
+Figures in this README come from the runs named above (scripts of commits
+`977d3e6`, `81d8bc0` and `86e75fd`); the records were written at the
+commits that follow `86e75fd`.
 
 The design is not signed off. The last full sign-off run is that of the
-repaired lifted route (run record *Port vias, pin-edge access, diodes,
-port buffers*), recorded in `runs/signoff.csv`: SIGNOFF OPEN, with 22
-checks passed (among them the bench on RTL and on the final netlist,
-equivalence, the netlist against the RTL, crossings, coverage, mutants,
-planted faults, drop, power and the constraints) and every failing check
-pending. Hold, removal and recovery pass at every corner in both modes,
-the port skew of both clocks passes, and every input port is buffered.
-The project's own checks on that database are listed with their results
-in the record: scan shift, the four-state reset and the floorplan check
-pass; utilization, cell count and clock skew fail. The sign-off timing is
-flat timing of the whole layout, since the block has one level. The
-recorded route predates the routing stage's port vias (commit `1ccc2b5`),
-so its met3 markers beside the result ports remain. The committed flow
-has not been run from a clean checkout to GDS; CI runs it through
-placement with the floorplan check and the early sign-off.
+route with the flow's SRAM abstract (run record *SRAM abstract at the pin
+edges*), recorded in `runs/signoff.csv`: 22 checks passed (among them the
+bench on RTL and on the final netlist, equivalence, the netlist against
+the RTL, crossings, coverage, mutants, planted faults, drop, power and the
+constraints), LVS passed, and every other failing check is pending. Hold,
+removal and recovery pass at every corner in both modes, the port skew of
+both clocks passes, and every input port is buffered. The project's own
+checks on that database: scan shift, the four-state reset and the
+floorplan check pass; utilization, cell count and clock skew fail. The
+sign-off timing is flat timing of the whole layout, since the block has
+one level. The committed flow has not been run from a clean checkout to
+GDS; CI runs it through placement with the floorplan check and the early
+sign-off.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup -1.41 ns at ss on 46 endpoints (TNS -34.9 ns), 2,735 slew and 40
-  capacitance pins. The worst path starts at `u_regs/cone_sin[9]`; the
-  global route still sends 19 nets across the north macros and 89 nets
-  over three times their half-perimeter. The repair stage repairs slew
-  and hold only: inside the router's incremental mode `repair_timing
-  -setup` stops (GRT-0703), and a full global route after it doubled the
-  changed nets' detours (-13.26 ns in an earlier run). The ECO stage
-  added since repairs setup before that mode, but on the lifted route its
-  rerouted nets took detours and setup fell to -5.32 ns, so it is not in
-  the chain to `finish`.
-- Global routing ends with 144 overflow. The clock-tree stage lifts the
-  macros 0.575 um after placement, which cleared the top pin-edge rows
-  (197 before); 49 are left at the channel mouths and the rest on the
-  nets across the north macros.
-- Detailed routing: 335 router violations, 265 of them met4 spacing at
-  the macros' pin edges, 0.35 um from the macro's blockage strips where
-  0.40 um is needed; a track nearer the edge and blockages between the
-  pin stubs both routed worse. 58 DRC markers; 16 LVS shorts, which join
-  logic wires to the macros' unconnected `dout0` pins; 158 antenna nets
-  after one round of diodes.
-- Clocks: clock-pin slew 347 ps at tt on 83 pins; on extracted parasitics
-  the clock gates and macro clock pins spread from 2.66 to 6.05 ns against
-  the registers' 4.22 to 5.20 ns (`make clock-skew`).
+- Setup -4.38 ns at ss on 229 endpoints (TNS -320 ns), 1,916 slew and 25
+  capacitance pins. The repair stage's incremental global route takes
+  its new and changed nets round crowded tiles: 379 signal nets run more
+  than 300 um beyond 1.2 times their half-perimeter, some by several
+  millimetres, and the worst slew and setup paths lie on them. The same
+  route with the repair stage on the LEF wire models signed off at -1.41
+  ns (run record *Port vias, pin-edge access, diodes, port buffers*). The
+  global-routing stage's own repair does not end with the rule wire
+  models, for the same cause (run record *Electrical repair on
+  global-route parasitics*, With the rule wire models).
+- Routing: one router violation and one DRC marker at one spot by the
+  south-west corner of `g_bank[0]` (met4 spacing to `VGND`), and one
+  npc.2 marker; 220 antenna nets after one round of diodes.
+- Global routing ends with 144 overflow (the lifted run's global route);
+  the flow's global-routing stage with the rule wire models ended with
+  1,035.
+- Clocks: clock-pin slew 342 ps at tt on 79 pins; on extracted parasitics
+  the clock gates and macro clock pins spread from 2.69 to 6.08 ns
+  against the registers' 4.25 to 5.29 ns (`make clock-skew`).
 - The specified outline (at most 4,030,000 um2, 44%) overflowed at early
   global routing by 128,807 to 152,630 in three attempts, so the block is
   built on 2,525.4 x 1,864.6 um (27.0%, 1.35:1, inside the accepted 1.3 to
@@ -167,18 +163,13 @@ Open, each listed in `signoff/pending` with its figure:
   revisions are not signed off, and the hand-off of both revisions and
   release 1.0 are not done.
 
-Changed in this revision (run record *ECO stage on the routed database*):
-the flow's wire models read the extraction rules (placement, the trees and
-every repair had estimated wires from the technology LEF at 0.079 fF/um,
-against 0.208 fF/um extracted), and delay cells are kept out of every
-layout repair but hold repair. An ECO stage (`make route-eco`) repairs
-slew, setup and hold on the repaired route's extracted parasitics and adds
-a second round of diodes; it is not in the chain to `finish`. None of this
-is in the recorded sign-off run above. On the repaired lifted route the
-stage, with every changed net given guides, left 290 router markers and
-148 antenna nets against 336 and 158, but its rerouted nets took detours
-in the incremental global route and setup by the finish stage's
-extraction fell from -1.35 to -5.32 ns. With the rule wire models, the
-placement-to-global-route stages have not yet given a global route as good
-as the lifted run's (1,035 overflow against 144 in the last attempt).
-These runs used the scripts of commit `0d6df9a`.
+Changed in this revision (run record *SRAM abstract at the pin edges*):
+the flow reads its own copy of the SRAM abstract, whose met4 obstruction
+stops 2.0 um short of the pin edges, where the GDS has only the pins'
+wires, and which `make` holds to the GDS (`flow/check_abstract.py`). On
+the lifted global route the routing stage's markers fell from 411 to 52,
+none at a macro. The repair stage routes the routing stage's marker nets
+again and runs its incremental global route without the layer reserves,
+which took its markers from 39 to 1 and cleared LVS. The rule wire models
+and the ECO stage (`make route-eco`, not in the chain to `finish`) came in
+the revision before (run record *ECO stage on the routed database*).
