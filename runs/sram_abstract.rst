@@ -269,7 +269,11 @@ the rerouted nets still detour, for instance ``u_refine/net28968``, whose
 three pins lie within 122 um of each other near the mouth of the first
 bank channel and whose 6,008 um of wire spans the die from its south
 edge to its north edge. The repair's own detours now bound both setup and slew, and
-they are the next cause to take.
+they are the next cause to take. A trial with no congestion iterations in
+the incremental global route (eight threads, ``ophelia_abs4``, not
+committed) stood at 3,476 markers after nine passes of the stage's
+detailed route, against 418 after eight in ``ophelia_abs3``, and was
+stopped, so the iterations stay.
 
 Project checks on the final database: ``make scan-sim``, ``make xcheck``
 (24,368 checks) and ``make check-floorplan`` (78,078 items) pass;
