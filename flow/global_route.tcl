@@ -27,25 +27,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Electrical repair on the routed wires
-# repair_design reroutes every net that it changes, and on a route that
-# ends with overflow each reroute reruns the router's congestion loop over
-# the whole grid, about a second a net (run record *Electrical repair on
-# global-route parasitics*). Changed nets are therefore estimated from
-# their Steiner trees during the repair, and rerouted together at the end
-# of each pass. A third pass lost slack and added overflow.
-foreach pass {1 2} {
-    global_route -start_incremental -allow_congestion -congestion_iterations 40 -resistance_aware
-    est::set_parasitics_src placement
-    repair_design -slew_margin 20 -cap_margin 20
-    detailed_placement -max_displacement {1000 200}
-    global_route -end_incremental -allow_congestion -congestion_iterations 40 -resistance_aware
-    estimate_parasitics -global_routing
-    puts "global route: electrical repair pass $pass done"
-}
-puts "global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
-report_worst_slack -max
-report_worst_slack -min
+# No electrical repair on the routed wires
+# The route ends with overflow, and the router's incremental mode sends the
+# repair's new nets far round the crowded tiles. With two passes of
+# repair_design here, chains of wire buffers in the input unit were routed
+# at 0.78 to 0.96 pF a net, and setup at the global route fell from -2.91 to
+# -89.84 ns (run record *Electrical repair on global-route parasitics*,
+# Without the repair). Electrical repair therefore waits for the extracted
+# parasitics of the repair stage.
 
 # Setup repair waits for the extracted parasitics of the repair stage. On
 # the routed wires of the wide floorplan, repair_timing in incremental mode
@@ -56,6 +45,16 @@ report_worst_slack -min
 # reroutes its diodes' nets in the router's congestion loop whenever the
 # route ends with overflow: over 20 minutes in the closure run, and over
 # 40 minutes without an end on the wide floorplan's route (197 overflow).
+
+# Guides of the detoured nets (see flow/ophelia/direct_guides.tcl)
+source [file join [file dirname [info script]] ophelia direct_guides.tcl]
+set signal_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        lappend signal_nets $net
+    }
+}
+direct_guides $signal_nets
 
 save_stage $env(STAGE_OUTPUT)
 

@@ -56,7 +56,7 @@ switch $env(HANDOFF_VIEW) {
         read_sdc $view_sdc
 
         if {$env(HANDOFF_PARASITICS) eq "estimate"} {
-            set_wire_models
+            set_wire_models rules
             estimate_parasitics -placement
             puts "handoff: $corner parasitics estimated from placement"
         } else {

@@ -13,6 +13,7 @@ file mkdir $report_dir
 # detailed router, which places its pin accesses on them.
 source [file join [file dirname [info script]] ophelia tracks.tcl]
 macro_edge_tracks $sram_master
+macro_band_blockages $sram_master
 
 # Supply via stacks beside the met3 ports (see flow/ophelia/pin_clearance.tcl)
 source [file join [file dirname [info script]] ophelia pin_clearance.tcl]

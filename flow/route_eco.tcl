@@ -27,7 +27,7 @@ set_dont_use $::repair_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::clock_tree_built 1
 read_constraints
-set_wire_models
+set_wire_models rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir

@@ -11,7 +11,7 @@ set_dont_use $::repair_dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set ::clock_tree_built 1
 read_constraints
-set_wire_models
+set_wire_models rules
 set report_dir $env(REPORT_DIR)
 file mkdir $report_dir
 
@@ -217,6 +217,8 @@ puts "route repair: [dict size $changed] nets to route again"
 
 # Guides for the changed and new nets; the others keep theirs
 global_route -end_incremental -congestion_iterations 40 -resistance_aware -allow_congestion
+source [file join [file dirname [info script]] ophelia direct_guides.tcl]
+direct_guides [dict values $changed]
 
 source [file join [file dirname [info script]] route_lib.tcl]
 route_with_access_retries [file join $report_dir repair_drc.rpt] $route_passes

@@ -233,3 +233,29 @@ for buffers a few hundred micrometres apart::
 So the overflowing route detours the repair's own new nets too. The
 stage as committed keeps its two passes; it has not been run through with
 the rule wire models.
+
+Without the repair
+==================
+
+Run from the floorplan at commit ``fa6f7ef`` (``ophelia_f13``), the
+committed placement stage on the rule wire models put in 10,330 buffers on
+1,588 nets in its last repair, chains along the long nets, and ended at
+-0.38 ns. The same stages with the technology LEF's wire models before the
+route (the models of the lifted run, ``ophelia_f13L``) put in 3,988
+buffers on 1,024 nets and ended at +0.05 ns. Neither global-routing stage
+is usable with its two repair passes. With the LEF models the first global
+route overflowed by 382 (met2 141, met4 94, met1 73, met3 74) at -2.91 ns,
+and the two passes found 11,337 and 6,504 slew violations, put in 3,057 and
+3,642 buffers and ended with 7,025 slew and 235 capacitance pins at
+-89.84 ns. The worst path runs through the same chains of wire buffers in
+the input unit as in ``ophelia_cal5``, their new nets routed at 0.78 to
+0.96 pF each::
+
+     1    0.91    4.05    2.32   74.27 ^ u_input/wire32206/X (sky130_fd_sc_hd__clkbuf_4)
+     1    0.88    7.26    4.51   49.61 ^ u_input/wire32229/X (sky130_fd_sc_hd__clkbuf_2)
+     1    0.78    6.39    4.12   97.25 ^ u_input/wire27904/X (sky130_fd_sc_hd__clkbuf_2)
+
+So the global-routing stage no longer repairs. Its route keeps the
+placement stage's repair, and electrical repair waits for the extracted
+parasitics of the repair stage, whose new nets get direct guides where the
+incremental route detours them (run record *Rebuild from the floorplan*).

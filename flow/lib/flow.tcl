@@ -87,17 +87,18 @@ proc layer_rc_from_rules {rules} {
     return $found
 }
 
-# Estimates from placement take the wire models of set_wire_rc, and
+# Wire models for estimates from placement
 # set_wire_rc -layers reads the technology LEF's values, not set_layer_rc's:
 # 0.079 fF/um for met2 and met3, where the rules give 0.188 at the slow
-# corner. On the repaired lifted route, 300 signal nets routed within 15%
-# of their pins' half perimeter had 2.65 times that estimate extracted at
-# the slow corner (0.208 fF/um) and 2.18 times at the fast one (run record
-# *ECO stage on the routed database*, Wire models), and the placement,
-# clock-tree and repair stages left 2,735 slew violations to the extracted
-# wires. So signal and clock wires get the mean of their layers' rule
-# values here, per corner, as global-route estimates already did.
-proc set_wire_models {} {
+# corner. Extracted wires have 2.65 times the LEF's value at the slow corner
+# and 2.18 times at the fast one (run record *ECO stage on the routed
+# database*, Wire models), and 1.20 times the rules' mean. The repair and
+# ECO stages, which buffer only the nets they change, take the rules
+# ("rules"). Placement and the clock tree keep the LEF's values: with the
+# rules the placement repair strung 10,330 buffers on 1,588 nets, and the
+# global route overflowed by 954 against 382 (run record *Rebuild from the
+# floorplan*). Global-route estimates take set_layer_rc's values either way.
+proc set_wire_models {{estimates lef}} {
     global corners corner_rules signal_layers clock_layers
     set names {li1 met1 met2 met3 met4 met5}
     foreach corner $corners {
@@ -116,10 +117,16 @@ proc set_wire_models {} {
                 set capacitance [expr {$capacitance + $c / [llength $layers]}]
                 set resistance [expr {$resistance + $r / [llength $layers]}]
             }
-            set_wire_rc -$kind -corner $corner -capacitance $capacitance -resistance $resistance
+            if {$estimates eq "rules"} {
+                set_wire_rc -$kind -corner $corner -capacitance $capacitance -resistance $resistance
+            }
         }
     }
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    if {$estimates eq "lef"} {
+        set_wire_rc -signal -layers {met2 met3}
+        set_wire_rc -clock -layers {met3 met4}
+    }
 }
 
 # Instances of one master

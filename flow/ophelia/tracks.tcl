@@ -109,3 +109,53 @@ proc macro_edge_tracks {master_name} {
         [join [lmap pattern $patterns {format %.3f [ord::dbu_to_microns [lindex $pattern 0]]}] { }]]
     return $patterns
 }
+
+# Met4 blockages where the supply rings cross the pin-edge bands
+# With the abstract cut back, the router also runs wires along a macro's
+# 2 um pin-edge band, on the second track in. Where the band meets the
+# met4 supply ring near a corner, such a wire ended 0.17 um from the ring
+# (met4 spacing, 0.30 um), and sixteen passes and a reroute of the net left
+# it there (g_bank[0], 545.1 1161.2 um, run record *SRAM abstract at the pin
+# edges*). So the band is blocked across each ring, 0.5 um beyond it on
+# either side, and wires leave the band before they reach the ring.
+proc macro_band_blockages {master_name {band 2.0} {beyond 0.5}} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer met4]
+    set band [ord::microns_to_dbu $band]
+    set beyond [ord::microns_to_dbu $beyond]
+    set spacing [$layer getSpacing]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set box [$inst getBBox]
+        set supply {}
+        set signal {}
+        foreach iterm [$inst getITerms] {
+            set kind [expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? "supply" : "signal"}]
+            foreach shape [$iterm getGeometries] {
+                lassign $shape shape_layer rect
+                if {$shape_layer ne $layer} continue
+                lappend $kind [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+        foreach edge [list [list [$box xMin] [expr {[$box xMin] + $band}]] [list [expr {[$box xMax] - $band}] [$box xMax]]] {
+            lassign $edge left right
+            foreach rect $supply {
+                lassign $rect x0 y0 x1 y1
+                if {$x1 <= $left || $x0 >= $right} continue
+                set bottom [expr {max([$box yMin], $y0 - $beyond)}]
+                set top [expr {min([$box yMax], $y1 + $beyond)}]
+                foreach pin $signal {
+                    lassign $pin px0 py0 px1 py1
+                    if {$px1 + $spacing > $left && $px0 - $spacing < $right && $py1 + $spacing > $bottom && $py0 - $spacing < $top} {
+                        error "tracks: blockage at [$inst getName] ([ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom]) comes within spacing of a signal pin"
+                    }
+                }
+                odb::dbObstruction_create $block $layer $left $bottom $right $top
+                incr count
+            }
+        }
+    }
+    puts "tracks: $count met4 blockages where the supply rings cross the pin-edge bands"
+    return $count
+}

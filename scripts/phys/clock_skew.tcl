@@ -21,7 +21,7 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_func} message]} {
     give_up clock-skew "cannot read $sdc_func: $message"
 }
-set_wire_models
+set_wire_models rules
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [$clock sources] {

@@ -1,0 +1,122 @@
+===========================
+Rebuild from the floorplan
+===========================
+
+The recorded route with the flow's SRAM abstract (``ophelia_abs3``, run
+record *SRAM abstract at the pin edges*) was not a rebuild. It started from
+the lifted run's global route (placement of commit ``977d3e6``, clock tree
+and global route of commit ``81d8bc0``), given the new abstract afterwards, and its repair
+stage ran the scripts of commit ``86e75fd``. The flow as committed at
+``fa6f7ef`` did not reach the detailed route from the floorplan: its
+global-routing stage, repairing on the rule wire models, had not ended
+after 50 minutes in ``ophelia_cal4``. This record finds what the committed
+flow needs to rebuild and runs it from the frozen netlist.
+
+Global-routing stage
+====================
+
+Two runs from the floorplan (netlist frozen at commit ``fa54295``, flow of
+commit ``fa6f7ef`` with the abstract of commit ``305f97f``, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wire models before the route
+     - Last placement repair
+     - Placement slack (ns)
+     - Global-route overflow
+     - Setup at the global route (ns)
+   * - ``ophelia_f13``
+     - extraction rules (as committed)
+     - 10,330 buffers on 1,588 nets
+     - -0.38
+     - 954
+     - -6.32
+   * - ``ophelia_f13L``
+     - technology LEF (as in the lifted run)
+     - 3,988 buffers on 1,024 nets
+     - +0.05
+     - 382
+     - -2.91
+
+The rule models make the placement repair string long chains of buffers on
+the long nets, and the global route then overflows by two and a half times
+as much. With either model the stage's two repair passes cannot end well:
+on ``ophelia_f13L`` they put in 6,699 buffers and left setup at -89.84 ns,
+on chains of wire buffers whose new nets the incremental route took round
+the die (run record *Electrical repair on global-route parasitics*,
+Without the repair). So the flow now estimates wires from the technology
+LEF up to the global route, as the lifted run did, and from the extraction
+rules in the repair and ECO stages, which work on extracted parasitics and
+buffer only the nets they change. The global-routing stage keeps the
+placement's repair and no longer repairs on its own route.
+
+Detoured nets
+=============
+
+On the global route of ``ophelia_f13L`` (without repair), 285 nets run more
+than 300 um beyond 1.2 times their pins' half perimeter. Only 7 of them
+have a box of pins clear of every macro, but a shortest path on the tile
+grid that avoids the tiles inside macros (a spanning tree over the pin
+tiles) is close to the half perimeter for almost all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins' half perimeter (um)
+     - Global-route guides (um)
+     - Shortest path round the macros (um)
+   * - ``net24144`` (6 pins)
+     - 378
+     - 3,747
+     - 386
+   * - ``g_bank[0].u_bank/u_sram/net15185``
+     - 372
+     - 3,501
+     - 366
+   * - ``hitbuf_read_data[31]``
+     - 511
+     - 3,577
+     - 511
+   * - ``cone_sin[10]``
+     - 685
+     - 3,685
+     - 704
+
+The guides exceed that path by 174 mm in all, and by more than 300 um on
+136 nets. ``flow/ophelia/direct_guides.tcl`` replaces the guides of a net
+whose guides run more than 300 um and 20% beyond that path with the path's
+tiles, one tile wider on each side, on met1 to met4. The global-routing
+stage applies it to every signal net (120 nets on this route), and the
+repair stage to the nets that it changed.
+
+A first version gave a net its pins' box when the box held no macro. In
+the repair stage on the route with the flow's SRAM abstract
+(``ophelia_abs5``, otherwise as ``ophelia_abs3``) it took 90 of the 235
+detoured nets, among them the 6 mm net of the worst path, and sign-off
+read setup -4.18 ns against -4.38 (201 endpoints against 229, TNS -258.7
+against -320.0 ns), 1,594 slew pins against 1,916 and 15 capacitance pins
+against 25. The worst path then ran through the next detoured net
+(``wire28723``, 6.82 ns), which spans a macro. But the boxes led the
+router into the crowded mouth of the bank channel at the south-west corner
+of ``g_bank[0]``: the stage ended at 103 markers against 1, and sign-off
+found 35 shorts there.
+
+Supply rings in the pin-edge bands
+==================================
+
+The last router violation of ``ophelia_abs3`` (met4 spacing, 0.17 um
+against 0.30 um, at 545.1 1161.2 um) is a wire that runs inside the 2 um
+band at the west pin edge of ``g_bank[0]``, which the flow's abstract keeps
+free for pin access, on the second track in, and passes the end of the
+macro's met4 ground ring, which crosses the band near each corner.
+Removing the net's wires and routing it again (16 passes) put it back in
+the same place with the same marker. With a met4 blockage over the band
+across the ring, 0.5 um beyond it on either side, the net was routed
+outside the band and the route ended without markers
+(``ophelia_abs3f``). The routing stage now lays such a blockage at each of
+the 40 places where a supply ring crosses a pin-edge band
+(``macro_band_blockages`` in ``flow/ophelia/tracks.tcl``); none comes
+within spacing of a signal pin.
