@@ -6,7 +6,7 @@ source [file join $project_root flow route_lib.tcl]
 
 # ECO runs repeat exactly only at this thread count.
 set threads 4
-set route_passes 8
+set route_passes 16
 set start_db $env(ECO_START)
 set netlist_script [file normalize $env(ECO_NETLIST)]
 set output_dir $env(ECO_OUTPUT)
@@ -135,6 +135,7 @@ proc distance {a b} {
 
 # Start database and its parasitics
 open_stage $start_db
+set_wire_models rules
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
@@ -354,20 +355,33 @@ proc off_macros {cells} {
 # Legalization with the unchanged cells held
 # Cells of the start database and the fill left in place are LOCKED, so
 # that only new and resized cells move.
-proc legalize {} {
+#
+# The fill near the cells goes first. Where that leaves too few free sites
+# (the twelve CLIP flops of ECO 2 among the register file's cells, on a
+# filled database with the fill gone within 15 um), more fill goes and the
+# legalizer tries again.
+proc legalize {cells} {
     global before
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {![is_filler $inst] && (![dict exists $before [$inst getName]]
-                || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName])} continue
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    foreach margin {15 40 100} {
+        puts "eco: [clear_fill $cells [ord::microns_to_dbu $margin]] fill cells cleared within $margin um"
+        set held {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            if {![is_filler $inst] && (![dict exists $before [$inst getName]]
+                    || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName])} continue
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+        set failed [catch {detailed_placement -max_displacement {200 40}} message]
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        if {!$failed} {
+            return
+        }
+        puts "eco: legalization failed with the fill cleared within $margin um"
     }
-    detailed_placement -max_displacement {200 40}
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
+    error "eco: legalization failed: $message"
 }
 
 proc count_moved {} {
@@ -394,8 +408,7 @@ proc count_moved {} {
 # Placement of the new cells
 start_locations $new_cells
 puts "eco: [off_macros $new_cells] new cells moved off the macros"
-puts "eco: [clear_fill $new_cells [ord::microns_to_dbu 15]] fill cells cleared"
-legalize
+legalize $new_cells
 lassign [count_moved] moved resized
 puts "eco: placement moves $moved cells of the start database"
 
@@ -790,8 +803,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: repair adds [llength $repair_cells] cells"
 puts "eco: [off_macros $repair_cells] repair cells moved off the macros"
-puts "eco: [clear_fill $repair_cells [ord::microns_to_dbu 15]] fill cells cleared"
-legalize
+legalize $repair_cells
 global_connect
 check_placement -verbose
 lassign [count_moved] moved resized
@@ -866,16 +878,95 @@ file mkdir $report_dir
 route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes $held_nets
 
 # Antennas
-# Diodes need free sites, so the fill goes first and comes back at the end.
+# Only the nets that this ECO routed are repaired, each with a diode beside
+# every sink, and only those nets are routed again. repair_antennas would
+# also take the start database's own antenna nets and send its diodes' nets
+# back through the global router: in the first rehearsal on a database
+# without router violations it rerouted 281 nets from scratch, and the
+# detailed route still had 7,903 markers after six passes (run record *ECO
+# rehearsals*). Diodes need free sites, so the fill goes first and comes
+# back at the end.
+proc eco_antenna_nets {names} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [check_antennas -net $name] > 0} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc add_sink_diodes {nets} {
+    global antenna_diode before
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $antenna_diode]
+    set tech [[ord::get_db] getTech]
+    set grid_x [[$block getGCellGrid] getGridX]
+    set tile [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set diodes {}
+    set sinks {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[[$sink getMaster] isBlock]} continue
+            # The start database may hold an earlier ECO's diodes.
+            while {[$block findInst "eco_diode_[incr ::eco_diode_count]"] ne "NULL"} {}
+            set diode [odb::dbInst_create $block $master "eco_diode_$::eco_diode_count"]
+            $diode setLocation {*}[$sink getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            lappend diodes $diode
+            lappend sinks $sink
+        }
+    }
+    clear_fill $sinks [ord::microns_to_dbu 10]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement -max_displacement {200 40}
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach diode $diodes {
+        set net [[$diode findITerm DIODE] getNet]
+        lassign [inst_center $diode] x y
+        set column [expr {$x / $tile}]
+        set row [expr {$y / $tile}]
+        set box [odb::new_Rect [expr {$column * $tile}] [expr {$row * $tile}] [expr {($column + 1) * $tile}] [expr {($row + 1) * $tile}]]
+        [odb::dbGuide_create $net [$tech findLayer li1] [$tech findLayer met1] $box 0] setIsConnectedToTerm 1
+        foreach layer {met1 met2} {
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0
+        }
+    }
+    return [llength $diodes]
+}
+
+set eco_diode_count 0
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+set rerouted_names [lmap net [dict keys $rerouted] {$net getName}]
+set antenna_nets [eco_antenna_nets $rerouted_names]
+while {[llength $antenna_nets] > 0 && $round < 3} {
     if {$round == 0} {
         remove_fillers
     }
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+    puts "eco: antenna round [expr {$round + 1}], [llength $antenna_nets] nets, [add_sink_diodes $antenna_nets] diodes"
+    foreach net $antenna_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes $held_nets
+    set antenna_nets [eco_antenna_nets $rerouted_names]
     incr round
 }
+puts "eco: [llength $antenna_nets] of the rerouted nets break an antenna rule"
 check_antennas -report_file [file join $report_dir eco_antenna.rpt]
 
 # Fill and views

@@ -3,6 +3,7 @@ design = "build/eco1/design.json"
 
 [vars]
 build = "build/ophelia_eco1"
+start = "build/ophelia/6_final.odb"
 
 [files]
 synth = "build/eco1/1_synth.v"
@@ -153,13 +154,13 @@ fails = "bench:run/test=reset_core,case_dir=cases"
 
 [[fault]]
 patch = "tests/faults/request_sync_two_stages.patch"
-build = "bash tests/faults/crossings_db.sh build/ophelia_eco1"
+build = "bash tests/faults/crossings_db.sh $build"
 fails = "crossings:synchroniser/u_ahb.request_toggle"
 
 # The ECO starts from the base revision's routed database and keeps its pins, outline,
 # clock tree and the met5 supply straps with their vias
 [frozen]
-start = "build/ophelia/6_final.odb"
+start = "$start"
 keep = ["pins", "outline", "clock_tree"]
 layers = ["met5", "via4"]
 
