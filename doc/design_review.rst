@@ -594,3 +594,27 @@ their ``+test`` argument.
      - Not fixed. A global route without the detours has to come first.
      - run record *Electrical repair on global-route parasitics*, With the
        rule wire models
+   * - 61
+     - The flow as committed did not rebuild from the floorplan: with the
+       rule wire models the placement repair strung 10,330 buffers and the
+       global route overflowed by 954, and on either model the
+       global-routing stage's repair took setup to -89.84 ns or did not
+       end.
+     - major
+     - Placement and the clock tree estimate wires from the technology
+       LEF, the rule models stay with the repair and ECO stages, and the
+       global-routing stage no longer repairs. Guides along the shortest
+       paths round the macros for detoured nets were tried and taken out
+       (945 of 2,145 markers named them).
+     - run record *Rebuild from the floorplan*; the rebuild's detailed
+       route is not clean, not met
+   * - 62
+     - The detailed router of an ECO rips up and reroutes existing clock
+       wires near the nets that it routes: 22 clock nets changed in ECO 1
+       on a route without router violations, although ECO 1 adds no flop.
+       Marking the wires as fixed did not stop it.
+     - major
+     - Not fixed. ``make eco-frozen`` (``scripts/phys/eco_frozen.tcl``)
+       finds it; sign-off's frozen check compares only met5, via4 and the
+       clock-tree cells.
+     - run record *ECO rehearsals*, Route without router violations

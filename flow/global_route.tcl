@@ -46,16 +46,6 @@ report_tns
 # route ends with overflow: over 20 minutes in the closure run, and over
 # 40 minutes without an end on the wide floorplan's route (197 overflow).
 
-# Guides of the detoured nets (see flow/ophelia/direct_guides.tcl)
-source [file join [file dirname [info script]] ophelia direct_guides.tcl]
-set signal_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-        lappend signal_nets $net
-    }
-}
-direct_guides $signal_nets
-
 save_stage $env(STAGE_OUTPUT)
 
 # Functional timing at the global route, for the record

@@ -217,8 +217,6 @@ puts "route repair: [dict size $changed] nets to route again"
 
 # Guides for the changed and new nets; the others keep theirs
 global_route -end_incremental -congestion_iterations 40 -resistance_aware -allow_congestion
-source [file join [file dirname [info script]] ophelia direct_guides.tcl]
-direct_guides [dict values $changed]
 
 source [file join [file dirname [info script]] route_lib.tcl]
 route_with_access_retries [file join $report_dir repair_drc.rpt] $route_passes

@@ -523,6 +523,42 @@ extracted ones, except the last row, which is sign-off's.
      - 1 router marker; sign-off: 1 violation, no shorts, 2 DRC, LVS clean, 220 antenna nets
      - die 4,708,760 um2
      - ``sram_abstract.rst``
+   * - the same, repair stage with box guides for 90 detoured nets (``ophelia_abs5``), not recorded
+     - sign-off (SIGNOFF FAIL)
+     - -4.18 (sign-off)
+     - -258.7
+     - +0.04 (finish stage)
+     - 144 at the global-routing stage
+     - 103 router markers after repair; sign-off: 35 shorts, LVS fails, 214 antenna nets
+     - die 4,708,760 um2
+     - ``rebuild.rst``
+   * - rebuild from the floorplan, rule wire models before the route (``ophelia_f13``, ``ophelia_f13X``)
+     - global route, no repair
+     - -6.32
+     -
+     -
+     - 954
+     -
+     - die 4,708,760 um2
+     - ``rebuild.rst``
+   * - rebuild from the floorplan, LEF wire models before the route, stage repair on the global route (``ophelia_f13L``)
+     - global route
+     - -89.84
+     -
+     - -1.93
+     - 382 before the repair
+     - 7,025 slew and 235 capacitance pins after two passes
+     - die 4,708,760 um2
+     - ``repair_grt.rst``
+   * - the same without that repair, direct guides for 120 nets (``ophelia_f13LX``)
+     - detailed route
+     - -2.91 (global route)
+     -
+     -
+     - 382
+     - 2,145 router markers (1,573 shorts), 835 antenna nets
+     - die 4,708,760 um2
+     - ``rebuild.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

@@ -2,10 +2,11 @@ ECO rehearsals
 ==============
 
 The ECO script (``eco/eco.tcl``) is meant to run on the base revision's
-final database once that has no router violations. No such database exists
-yet, so the script has been rehearsed on the routed databases that do
-exist. Neither rehearsal is an ECO of record: neither start database is
-signed off, and neither rehearsal reached its GDS.
+final database once that has no router violations. The first two
+rehearsals below ran on routed databases with markers and stopped before
+their GDS. The third ran on a database without router violations and
+reached the GDS. None of them is an ECO of record, since no start database
+is signed off.
 
 Closure run's final database
 ----------------------------
@@ -67,3 +68,83 @@ resized. The 108 endpoints of the change had +4.72 ns of setup slack and
 Not rehearsed yet: either ECO's routing, diodes, fill and GDS on this
 base, ECO 2 from a routed ECO 1 database, ``make eco-frozen`` on an ECO's
 result, and both ECO sign-off configurations.
+
+Route without router violations
+-------------------------------
+
+The start database is the recorded route with the flow's SRAM abstract
+(``ophelia_abs3``, one router violation at the south-west corner of
+``g_bank[0]``) with that one net routed again around a met4 blockage over
+the macro's pin-edge band, the blockage then removed, and the finish
+stage of commit ``fa6f7ef`` run on it (``ophelia_abs3f``, no markers in
+the router's report). The routing stage now lays such blockages itself
+(run record *Rebuild from the floorplan*).
+
+ECO 1 (``ophelia_abs3f_eco1``, four threads):
+
+- The netlist change added 39 cells, repair 102; placement moved no cell
+  of the start database, and in all 141 cells were added and 3 cells of
+  the start database moved or removed (limit 300), 2 resized. The 60
+  endpoints of the change had +4.58 ns of setup and +0.105 ns of hold
+  slack on the extracted parasitics and placement estimates.
+- 218 nets were routed again with 853 clock nets held, and the
+  incremental detailed route ended without markers after eight passes.
+- Antennas: the first try let ``repair_antennas`` work on the whole
+  database. It also took the start database's own 224 antenna nets, its
+  global router rerouted 281 nets from scratch, and the detailed route
+  stood at 7,903 markers after six more passes, so the try was stopped.
+  The script now checks only the nets that it routed and puts a diode
+  beside every sink of a failing one: 3 nets took 4 diodes, and after
+  five passes the route was clean again with no rerouted net over an
+  antenna rule. The start database has 220 antenna nets and the result
+  221: the detailed router also rerouted nets outside the ECO's list, and
+  two of them now break the rule (``net28107``, ``u_xbar/net28091``) while
+  one no longer does.
+- Fill, views and GDS followed (``flow/gds/check_gds.py``: the GDS agrees
+  with the DEF).
+- ``scripts/phys/eco_frozen.tcl`` against the start database fails:
+  supply shapes and macros are equal, but 22 of the 855 clock nets'
+  wires changed (``clknet_leaf_68_clk_regs``, ``clknet_0_ahb_clk`` and
+  leaves of both lanes' clocks), although ECO 1 adds no flop. The
+  detailed router rips up and reroutes existing wires near the nets that
+  it routes, clock wires included; the script holds the clock nets only
+  against its own retry. Marking the clock nets' wires as fixed
+  (``setWireType FIXED``) did not stop it: in a test that rerouted 45
+  signal nets beside one clock leaf, 2 clock nets still changed. This
+  requirement of the ECO rules is open.
+
+
+The ECO 1 configuration's sign-off on this result (not recorded; its
+``build`` and ``start`` variables pointed at the rehearsal's folders)
+passed 24 checks, among them routing (router check clean), LVS, the
+frozen wires and pins that the command compares (met5 and via4, pins,
+outline, clock-tree cells) with ``cells_moved`` at 3 against at most 300,
+equivalence, the netlist against the ECO revision's RTL, the bench on RTL
+and on the final netlist, coverage and mutants. It failed on what the
+start database carries: 221 antenna nets, one npc.2 marker, setup -4.38
+ns on the base's paths (229 endpoints), 1,990 slew and 25 capacitance
+pins at ss, clock-pin slew 342 ps at tt, the outline, and 32.295 cycles a
+hit in the workload. One planted fault was not caught: the configuration
+built the crossings fault's database in ``build/ophelia_eco1`` instead of
+its ``build`` variable, so the check read the unpatched database. Both ECO
+configurations now use the variable, as the base's does.
+
+ECO 2 on that ECO 1 result (``ophelia_abs3f_eco2``, four threads):
+
+- The netlist change added 156 cells (twelve ``sdfstp_1`` flops for
+  ``CLIP``), 43 of them moved off the macros first. On the filled database
+  the legalizer found no sites for the twelve flops with the fill cleared
+  within 15 um, nor within 40 um, and succeeded with it cleared within
+  100 um (the first try stopped there, before the retry was written).
+  Repair on 249 nets added 152 cells; in all 308 cells were added and 3
+  cells of the start database moved or removed, 1 resized. The 100
+  endpoints of the change had +3.79 ns of setup and +0.111 ns of hold
+  slack.
+- 429 nets were routed again with 845 clock nets held. The detailed route
+  kept 46 markers after 16 passes (shorts and spacing on met1 to met3
+  just south of the north macro row, at y 1157.8 to 1160.3 um, where the
+  new cells went).
+- A second try stopped at its first diode: the names clashed with ECO 1's
+  diodes in the start database, which the script now skips. The third try
+  put 86 diodes on 41 nets and then 48 on 17, and its antenna rounds were
+  still running when this record was written.

@@ -4,9 +4,9 @@ Rebuild from the floorplan
 
 The recorded route with the flow's SRAM abstract (``ophelia_abs3``, run
 record *SRAM abstract at the pin edges*) was not a rebuild. It started from
-the lifted run's global route (placement of commit ``977d3e6``, clock tree
-and global route of commit ``81d8bc0``), given the new abstract afterwards, and its repair
-stage ran the scripts of commit ``86e75fd``. The flow as committed at
+the lifted run's global route (placement of commit ``977d3e6``, clock
+tree and global route of commit ``81d8bc0``), given the new abstract
+afterwards, and its repair stage ran the scripts of commit ``86e75fd``. The flow as committed at
 ``fa6f7ef`` did not reach the detailed route from the floorplan: its
 global-routing stage, repairing on the rule wire models, had not ended
 after 50 minutes in ``ophelia_cal4``. This record finds what the committed
@@ -16,7 +16,8 @@ Global-routing stage
 ====================
 
 Two runs from the floorplan (netlist frozen at commit ``fa54295``, flow of
-commit ``fa6f7ef`` with the abstract of commit ``305f97f``, four threads):
+commit ``fa6f7ef`` with the abstract of commit ``305f97f``, four threads;
+the global routes without the stage's repair, as in commit ``29c1111``):
 
 .. list-table::
    :header-rows: 1
@@ -27,13 +28,13 @@ commit ``fa6f7ef`` with the abstract of commit ``305f97f``, four threads):
      - Placement slack (ns)
      - Global-route overflow
      - Setup at the global route (ns)
-   * - ``ophelia_f13``
+   * - ``ophelia_f13`` (global route ``ophelia_f13X``)
      - extraction rules (as committed)
      - 10,330 buffers on 1,588 nets
      - -0.38
      - 954
      - -6.32
-   * - ``ophelia_f13L``
+   * - ``ophelia_f13L`` (global route ``ophelia_f13LX``)
      - technology LEF (as in the lifted run)
      - 3,988 buffers on 1,024 nets
      - +0.05
@@ -86,23 +87,29 @@ tiles) is close to the half perimeter for almost all of them:
      - 704
 
 The guides exceed that path by 174 mm in all, and by more than 300 um on
-136 nets. ``flow/ophelia/direct_guides.tcl`` replaces the guides of a net
-whose guides run more than 300 um and 20% beyond that path with the path's
-tiles, one tile wider on each side, on met1 to met4. The global-routing
-stage applies it to every signal net (120 nets on this route), and the
-repair stage to the nets that it changed.
+136 nets. A script of this revision (``direct_guides.tcl``, commit
+``29c1111``) replaced the guides of a net whose guides ran more than 300 um
+and 20% beyond that path with the path's tiles, one tile wider on each
+side, on met1 to met4, in the global-routing stage for every signal net
+(120 nets on this route) and in the repair stage for its changed nets.
 
-A first version gave a net its pins' box when the box held no macro. In
-the repair stage on the route with the flow's SRAM abstract
-(``ophelia_abs5``, otherwise as ``ophelia_abs3``) it took 90 of the 235
-detoured nets, among them the 6 mm net of the worst path, and sign-off
-read setup -4.18 ns against -4.38 (201 endpoints against 229, TNS -258.7
-against -320.0 ns), 1,594 slew pins against 1,916 and 15 capacitance pins
-against 25. The worst path then ran through the next detoured net
-(``wire28723``, 6.82 ns), which spans a macro. But the boxes led the
-router into the crowded mouth of the bank channel at the south-west corner
-of ``g_bank[0]``: the stage ended at 103 markers against 1, and sign-off
-found 35 shorts there.
+It did not pay. A first version, which gave a net its pins' box when the
+box held no macro, ran in the repair stage on the route with the flow's
+SRAM abstract (``ophelia_abs5``, otherwise as ``ophelia_abs3``). It took
+90 of the 235 detoured nets, among them the 6 mm net of the worst path,
+and sign-off read setup -4.18 ns against -4.38 (201 endpoints against 229,
+TNS -258.7 against -320.0 ns), 1,594 slew pins against 1,916 and 15
+capacitance pins against 25. The worst path then ran through the next
+detoured net (``wire28723``, 6.82 ns), which spans a macro. But the boxes
+led the router into the crowded mouth of the bank channel at the
+south-west corner of ``g_bank[0]``: the stage ended at 103 markers against
+1, and sign-off found 35 shorts there. In the rebuild's detailed route
+with the paths round the macros (``ophelia_f13LX``, below), 945 of the
+2,145 markers name one of the 120 nets that the script had given new
+guides. The global router's detours avoid tiles that have no room left,
+and a guide through them only moves the problem to the detailed router.
+So the script was taken out again, and the detours stay open until the
+global route has room for the direct paths.
 
 Supply rings in the pin-edge bands
 ==================================
@@ -120,3 +127,45 @@ outside the band and the route ended without markers
 the 40 places where a supply ring crosses a pin-edge band
 (``macro_band_blockages`` in ``flow/ophelia/tracks.tcl``); none comes
 within spacing of a signal pin.
+
+Detailed route
+==============
+
+The routing stage of commit ``29c1111`` (14 passes, ten threads) on the
+global route of ``ophelia_f13LX``, which carried the direct guides of 120
+nets, ended at 2,145 markers, against 52 on the lifted global route
+(``ophelia_abs2``). The router converged slowly from the same start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 3
+     - 6
+     - 9
+     - 14
+   * - ``ophelia_f13LX``
+     - 83,069
+     - 18,234
+     - 6,317
+     - 4,813
+     - 2,145
+   * - ``ophelia_abs2``
+     - 82,186
+     - 14,731
+     - 1,560
+     - 679
+     - 52
+
+Shorts make up 1,573 of the markers (met1 719, met2 539, met4 234, met3
+81), and 1,595 lie in the central channel, 550 in the north macro row. 945
+name one of the 120 nets with direct guides. The route has 835 antenna
+nets. Its global route also overflowed more (382 against 144), mostly in
+the north macro row (333 of the congestion report's 371), where the
+lifted run had 239. The repair stage was not run on it.
+
+The same global route without the direct guides (``ophelia_f13N``, the flow
+of this revision, eleven threads) was being routed when this record was
+written; its result is not part of it.
+

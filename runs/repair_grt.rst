@@ -257,5 +257,6 @@ the input unit as in ``ophelia_cal5``, their new nets routed at 0.78 to
 
 So the global-routing stage no longer repairs. Its route keeps the
 placement stage's repair, and electrical repair waits for the extracted
-parasitics of the repair stage, whose new nets get direct guides where the
-incremental route detours them (run record *Rebuild from the floorplan*).
+parasitics of the repair stage (run record *Rebuild from the floorplan*).
+The repair stage's incremental route detours its new nets in the same way,
+on a smaller scale.

@@ -123,8 +123,9 @@ checks on that database: scan shift, the four-state reset and the
 floorplan check pass; utilization, cell count and clock skew fail. The
 sign-off timing is flat timing of the whole layout, since the block has
 one level. The committed flow has not been run from a clean checkout to
-GDS; CI runs it through placement with the floorplan check and the early
-sign-off.
+GDS. It has been run from the frozen netlist through the detailed route
+(run record *Rebuild from the floorplan*), and CI runs it through
+placement with the floorplan check and the early sign-off.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -135,15 +136,18 @@ Open, each listed in `signoff/pending` with its figure:
   millimetres, and the worst slew and setup paths lie on them. The same
   route with the repair stage on the LEF wire models signed off at -1.41
   ns (run record *Port vias, pin-edge access, diodes, port buffers*). The
-  global-routing stage's own repair does not end with the rule wire
-  models, for the same cause (run record *Electrical repair on
-  global-route parasitics*, With the rule wire models).
+  global-routing stage's own repair failed for the same cause, so that
+  stage no longer repairs (run record *Electrical repair on global-route
+  parasitics*, Without the repair). Guides along the shortest paths round
+  the macros removed the worst detour but led the detailed router into
+  full tiles (run record *Rebuild from the floorplan*, Detoured nets).
 - Routing: one router violation and one DRC marker at one spot by the
-  south-west corner of `g_bank[0]` (met4 spacing to `VGND`), and one
-  npc.2 marker; 220 antenna nets after one round of diodes.
+  south-west corner of `g_bank[0]` (met4 spacing to `VGND`), which the
+  routing stage's met4 blockages across the supply rings now keep clear,
+  and one npc.2 marker; 220 antenna nets after one round of diodes.
 - Global routing ends with 144 overflow (the lifted run's global route);
-  the flow's global-routing stage with the rule wire models ended with
-  1,035.
+  the rebuild from the floorplan ends with 382, most of it in the north
+  macro row.
 - Clocks: clock-pin slew 342 ps at tt on 79 pins; on extracted parasitics
   the clock gates and macro clock pins spread from 2.69 to 6.08 ns
   against the registers' 4.25 to 5.29 ns (`make clock-skew`).
@@ -155,21 +159,31 @@ Open, each listed in `signoff/pending` with its figure:
   base and 32.295 in ECO 1, since pairs in one word's other half or in
   another word of one bank still stall.
 - ECO 1 and ECO 2 are specified, modelled and patched in RTL and bench, and
-  both revisions pass their twelve bench runs in CI. Both ECO scripts have
-  run through their netlist change, placement, clock and scan hook-up and
-  repair on the wide floorplan's route (72 and 218 cells added, one cell
-  moved each; run record *ECO rehearsals*), but not through routing, fill
-  and GDS, which wait for a base route without router violations; the ECO
-  revisions are not signed off, and the hand-off of both revisions and
-  release 1.0 are not done.
+  both revisions pass their twelve bench runs in CI. ECO 1 was rehearsed
+  to its GDS on the recorded route with its last router violation
+  rerouted (141 cells added, 3 moved, route and rerouted nets' antennas
+  clean; run record *ECO rehearsals*). Its configuration's sign-off there
+  failed only on what the start database carries, but `make eco-frozen`
+  fails: the detailed router changed 22 clock nets' wires. ECO 2 on that
+  result added 308 cells and moved 3, and its detailed route kept 46
+  markers after 16 passes. The ECO revisions are not signed off, and the
+  hand-off of both revisions and release 1.0 are not done.
 
-Changed in this revision (run record *SRAM abstract at the pin edges*):
-the flow reads its own copy of the SRAM abstract, whose met4 obstruction
-stops 2.0 um short of the pin edges, where the GDS has only the pins'
-wires, and which `make` holds to the GDS (`flow/check_abstract.py`). On
-the lifted global route the routing stage's markers fell from 411 to 52,
-none at a macro. The repair stage routes the routing stage's marker nets
-again and runs its incremental global route without the layer reserves,
-which took its markers from 39 to 1 and cleared LVS. The rule wire models
-and the ECO stage (`make route-eco`, not in the chain to `finish`) came in
-the revision before (run record *ECO stage on the routed database*).
+Changed in this revision (run record *Rebuild from the floorplan*): the
+flow as committed before did not reach the detailed route from the
+floorplan, since its global-routing stage repaired on an overflowing
+route and the incremental route sent the repair's new nets round the die.
+Placement and the clock tree now estimate wires from the technology LEF
+again (the rule values strung 10,330 placement buffers and raised the
+overflow from 382 to 954), and the global-routing stage no longer
+repairs. The routing stage lays met4 blockages where the macros' supply
+rings cross their pin-edge bands, which removed the recorded route's last
+router violation. The ECO script repairs antennas only on the nets that it
+routes and clears more fill when its legalization fails; it was rehearsed
+through routing and GDS (run record *ECO rehearsals*).
+The rebuild from the frozen netlist reaches the detailed route with the
+flow's stages up to there (382 overflow, -2.91 ns at the global route);
+its route with the guides that were tried and taken out ended at 2,145
+markers, and the same global route without them had not finished routing
+when this revision was committed. The repair stage and sign-off of a
+rebuild have not been run.
