@@ -165,6 +165,9 @@ nets. Its global route also overflowed more (382 against 144), mostly in
 the north macro row (333 of the congestion report's 371), where the
 lifted run had 239. The repair stage was not run on it.
 
+.. image:: rebuild/route_f13lx.png
+   :alt: Detailed route of ophelia_f13LX, ten macros in five columns with the central channel between the rows
+
 The same global route without the direct guides (``ophelia_f13N``, the flow
 of this revision, eleven threads) was being routed when this record was
 written; its result is not part of it.
