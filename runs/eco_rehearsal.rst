@@ -146,5 +146,14 @@ ECO 2 on that ECO 1 result (``ophelia_abs3f_eco2``, four threads):
   new cells went).
 - A second try stopped at its first diode: the names clashed with ECO 1's
   diodes in the start database, which the script now skips. The third try
-  put 86 diodes on 41 nets and then 48 on 17, and its antenna rounds were
-  still running when this record was written.
+  put 86 diodes on 41 nets, 48 on 17 and 56 on 13 in its three antenna
+  rounds, and 10 of the rerouted nets still break an antenna rule. Each
+  round routed the diodes' nets again and ended at the same 46 markers.
+  Fill, views and GDS followed (the GDS agrees with the DEF).
+- Each of the twelve new flops joined the nearest leaf of its clock (nine
+  leaves, 15 to 64 um from the leaf buffer) and a scan chain 4 to 12 um
+  behind a flop of its clock; the chains came out at 1,023 or 1,024
+  flops. ``scripts/phys/eco_frozen.tcl``
+  against ECO 1's result fails with 38 changes (the first 20 that it lists
+  are all clock nets' wires outside those nine leaves); supply shapes and
+  macros are equal.

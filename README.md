@@ -165,8 +165,8 @@ Open, each listed in `signoff/pending` with its figure:
   clean; run record *ECO rehearsals*). Its configuration's sign-off there
   failed only on what the start database carries, but `make eco-frozen`
   fails: the detailed router changed 22 clock nets' wires. ECO 2 on that
-  result added 308 cells and moved 3, and its detailed route kept 46
-  markers after 16 passes. The ECO revisions are not signed off, and the
+  result added 308 cells and 190 diodes and moved 3, and its detailed
+  route kept 46 markers and 10 antenna nets of its own. The ECO revisions are not signed off, and the
   hand-off of both revisions and release 1.0 are not done.
 
 Changed in this revision (run record *Rebuild from the floorplan*): the
