@@ -163,7 +163,7 @@ fails = "crossings:synchroniser/u_ahb.request_toggle"
 start = "$start"
 keep = ["pins", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-except = ["u_regs.charge_clip"]
+except = ["u_regs.charge_clip*"]
 reason = "the twelve flops of the CLIP register join the clock leaf and the scan chain of the neighbouring register-file flops"
 
 # cells of the start database that the ECO may move
