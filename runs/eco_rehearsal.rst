@@ -157,3 +157,20 @@ ECO 2 on that ECO 1 result (``ophelia_abs3f_eco2``, four threads):
   against ECO 1's result fails with 38 changes (the first 20 that it lists
   are all clock nets' wires outside those nine leaves); supply shapes and
   macros are equal.
+
+The ECO 2 configuration's sign-off on this result (not recorded, as for
+ECO 1) passed 24 checks, among them routing (its router check passes,
+although the ECO's own router reported 46 markers), LVS, equivalence, the
+netlist against ECO 2's RTL, the bench on RTL and on the final netlist,
+and both planted faults, with ``cells_moved`` at 3 and ``cells_added`` at
+308. Its frozen check failed on the clock tree: the exception named
+``u_regs.charge_clip``, which matches none of the flops as the check
+prints them; with ``u_regs.charge_clip*`` the check passes and allows the
+12 changes (``--only frozen`` on the same result). Beyond what the start
+database carries (234 antenna nets, npc.2, outline, cycles a hit), ECO 2
+made timing worse: setup -4.75 ns against -4.38 (262 endpoints, from
+``u_refine/cosine[1]`` to the refinement's distance registers), 2,539
+slew and 48 capacitance pins at ss against 1,990 and 25 (worst
+``u_ahb/request_wdata[11]``, 1,119 fF, which now also feeds ``CLIP``),
+and output setup -2.24 ns to ``scan_out[3]``: moving the chain ends to
+rebalance the chains put a distant flop at the end of chain 3.
