@@ -618,3 +618,15 @@ their ``+test`` argument.
        finds it; sign-off's frozen check compares only met5, via4 and the
        clock-tree cells.
      - run record *ECO rehearsals*, Route without router violations
+   * - 63
+     - ECO 2's scan hook-up moves the chain ends to keep the chains within
+       one flop of each other, and put a distant flop at the end of chain
+       3: output setup to ``scan_out[3]`` missed by 2.24 ns in the
+       rehearsal's sign-off. Its new loads on the register bus also
+       raised the slew and capacitance pins (2,539 and 48 against 1,990
+       and 25).
+     - major
+     - Not fixed. The chain end should move only to a flop near the
+       chain's scan-out port, and the repair in the changed region should
+       cover the bus drivers that gain loads.
+     - run record *ECO rehearsals*, Route without router violations

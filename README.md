@@ -166,7 +166,9 @@ Open, each listed in `signoff/pending` with its figure:
   failed only on what the start database carries, but `make eco-frozen`
   fails: the detailed router changed 22 clock nets' wires. ECO 2 on that
   result added 308 cells and 190 diodes and moved 3, and its detailed
-  route kept 46 markers and 10 antenna nets of its own. The ECO revisions are not signed off, and the
+  route kept 46 markers and 10 antenna nets of its own; its sign-off there
+  found setup -4.75 ns and output setup -2.24 ns to `scan_out[3]` from
+  the rebalanced scan chains. The ECO revisions are not signed off, and the
   hand-off of both revisions and release 1.0 are not done.
 
 Changed in this revision (run record *Rebuild from the floorplan*): the
