@@ -169,6 +169,8 @@ lifted run had 239. The repair stage was not run on it.
    :alt: Detailed route of ophelia_f13LX, ten macros in five columns with the central channel between the rows
 
 The same global route without the direct guides (``ophelia_f13N``, the flow
-of this revision, eleven threads) was being routed when this record was
-written; its result is not part of it.
+of this revision, eleven threads) converged much as the lifted route did:
+69,094 markers after the first pass, 5,786 after the fifth and 936 after
+the eleventh (``ophelia_abs2``: 82,186, 5,509 and 389). Its last passes
+were still running when this record was written.
 
