@@ -559,6 +559,15 @@ extracted ones, except the last row, which is sign-off's.
      - 2,145 router markers (1,573 shorts), 835 antenna nets
      - die 4,708,760 um2
      - ``rebuild.rst``
+   * - the same without the direct guides (``ophelia_f13N``), flow of this revision
+     - detailed route, 11 of 15 passes
+     - -2.91 (global route)
+     -
+     -
+     - 382
+     - 936 router markers after 11 passes
+     - die 4,708,760 um2
+     - ``rebuild.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while
