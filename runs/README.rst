@@ -560,12 +560,12 @@ extracted ones, except the last row, which is sign-off's.
      - die 4,708,760 um2
      - ``rebuild.rst``
    * - the same without the direct guides (``ophelia_f13N``), flow of this revision
-     - detailed route, 11 of 15 passes
+     - detailed route, 13 of 15 passes
      - -2.91 (global route)
      -
      -
      - 382
-     - 936 router markers after 11 passes
+     - 619 router markers after 13 passes
      - die 4,708,760 um2
      - ``rebuild.rst``
 

@@ -170,7 +170,8 @@ lifted run had 239. The repair stage was not run on it.
 
 The same global route without the direct guides (``ophelia_f13N``, the flow
 of this revision, eleven threads) converged much as the lifted route did:
-69,094 markers after the first pass, 5,786 after the fifth and 936 after
-the eleventh (``ophelia_abs2``: 82,186, 5,509 and 389). Its last passes
-were still running when this record was written.
+69,094 markers after the first pass, 5,786 after the fifth, 936 after
+the eleventh and 619 after the thirteenth (``ophelia_abs2``: 82,186,
+5,509, 389 and 124). Its last two passes were still running when this
+record was written.
 

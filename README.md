@@ -186,6 +186,6 @@ through routing and GDS (run record *ECO rehearsals*).
 The rebuild from the frozen netlist reaches the detailed route with the
 flow's stages up to there (382 overflow, -2.91 ns at the global route);
 its route with the guides that were tried and taken out ended at 2,145
-markers, and the same global route without them stood at 936 after eleven
-of its fifteen passes when this revision was committed. The repair stage and sign-off of a
+markers, and the same global route without them stood at 619 after
+thirteen of its fifteen passes when this revision was committed. The repair stage and sign-off of a
 rebuild have not been run.
