@@ -352,6 +352,48 @@ proc off_macros {cells} {
     return $moved
 }
 
+# Sites under the clock wires
+# The clock nets' wires are held through the detailed route, so a new cell
+# placed under a clock wire on met1 leaves the router no access to its pins:
+# in the rehearsal of ECO 1 with the clock wires held, all ten markers that
+# the route kept were shorts or spacing between a clock wire and the pin of
+# a new cell or repair buffer beneath it. While new cells are legalized, the
+# sites under each clock wire's met1 shapes, 0.3 um to either side, are
+# placement blockages; they go again before the database is written.
+proc clock_wire_blockages {} {
+    set block [ord::get_db_block]
+    set met1 [[[ord::get_db] getTech] findLayer met1]
+    set margin [ord::microns_to_dbu 0.3]
+    set boxes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind via x y
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq $met1} {
+                        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                }
+            } elseif {[lindex $shape 0] eq $met1} {
+                lappend boxes [lrange $shape 1 4]
+            }
+        }
+    }
+    set blockages {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        lappend blockages [odb::dbBlockage_create $block [expr {$x1 - $margin}] $y1 [expr {$x2 + $margin}] $y2]
+    }
+    return $blockages
+}
+
+proc remove_blockages {blockages} {
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Legalization with the unchanged cells held
 # Cells of the start database and the fill left in place are LOCKED, so
 # that only new and resized cells move.
@@ -372,7 +414,9 @@ proc legalize {cells} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
+        set blockages [clock_wire_blockages]
         set failed [catch {detailed_placement -max_displacement {200 40}} message]
+        remove_blockages $blockages
         foreach inst $held {
             $inst setPlacementStatus PLACED
         }
@@ -791,6 +835,35 @@ foreach object $touched {
     $object setDoNotTouch 0
 }
 
+# A cell of the start database on a clock net (a flop, a clock gate, a
+# buffer of the tree) keeps its size: a resized cell is legalized again, and
+# a flop that moves changes its clock leaf's wires, which stay as they are
+# (in the rehearsal of ECO 1 with the clock wires held, repair resized 16
+# cells, a flop among them moved, and its leaf was routed again). Such cells
+# cannot simply be dont_touch during the repair, since the repair then stops
+# where it buffers a net in front of one (RSZ-3006), so they get their own
+# size back after it.
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+set restored 0
+dict for {name record} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [lindex $record 0]
+    if {[[$inst getMaster] getName] ne $master && [on_clock_net $inst]} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+}
+puts "eco: $restored resized cells on clock nets given their own size back"
+
 set new [dict create]
 foreach inst $new_cells {
     dict set new $inst 1
@@ -872,7 +945,28 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [llength $held_nets] clock nets held"
+# The global router's incremental mode drops the detailed wires of the nets
+# that it routes again, and a net counts as changed there when a cell on it
+# was resized, even if it got its own size back: in the rehearsal of ECO 1
+# three clock leaves lost their wires this way and were routed from scratch.
+# The held nets' wires are therefore detached while it ends.
+set detached {}
+foreach name $held_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+        error "eco: clock net $name has no wire before the incremental route"
+    }
+    set wire [$net getWire]
+    $wire detach
+    lappend detached $net $wire
+}
 global_route -end_incremental -allow_congestion
+foreach {net wire} $detached {
+    if {[$net getWire] ne "NULL"} {
+        error "eco: clock net [$net getName] got a wire from the global router"
+    }
+    $wire attach $net
+}
 set report_dir [file join $output_dir reports]
 file mkdir $report_dir
 route_with_access_retries [file join $report_dir eco_drc.rpt] $route_passes $held_nets
@@ -930,9 +1024,14 @@ proc add_sink_diodes {nets} {
             lappend held $inst
         }
     }
-    detailed_placement -max_displacement {200 40}
+    set blockages [clock_wire_blockages]
+    set failed [catch {detailed_placement -max_displacement {200 40}} message]
+    remove_blockages $blockages
     foreach inst $held {
         $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        error "eco: legalization of the diodes failed: $message"
     }
     foreach diode $diodes {
         set net [[$diode findITerm DIODE] getNet]
