@@ -402,10 +402,15 @@ proc remove_blockages {blockages} {
 # (the twelve CLIP flops of ECO 2 among the register file's cells, on a
 # filled database with the fill gone within 15 um), more fill goes and the
 # legalizer tries again.
+#
+# With the clock wires' blockages, one repair buffer of ECO 2's rehearsal
+# found no site within the legalizer's reach (200 um across, 40 um up or
+# down) even with the fill cleared within 100 um, so a last try reaches
+# three times as far. That try has not been rehearsed yet.
 proc legalize {cells} {
     global before
-    foreach margin {15 40 100} {
-        puts "eco: [clear_fill $cells [ord::microns_to_dbu $margin]] fill cells cleared within $margin um"
+    foreach {margin reach} {15 {200 40} 40 {200 40} 100 {200 40} 100 {600 120}} {
+        puts "eco: [clear_fill $cells [ord::microns_to_dbu $margin]] fill cells cleared within $margin um, reach $reach um"
         set held {}
         foreach inst [[ord::get_db_block] getInsts] {
             if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -415,7 +420,7 @@ proc legalize {cells} {
             lappend held $inst
         }
         set blockages [clock_wire_blockages]
-        set failed [catch {detailed_placement -max_displacement {200 40}} message]
+        set failed [catch {detailed_placement -max_displacement $reach} message]
         remove_blockages $blockages
         foreach inst $held {
             $inst setPlacementStatus PLACED
@@ -423,7 +428,7 @@ proc legalize {cells} {
         if {!$failed} {
             return
         }
-        puts "eco: legalization failed with the fill cleared within $margin um"
+        puts "eco: legalization failed with the fill cleared within $margin um, reach $reach um"
     }
     error "eco: legalization failed: $message"
 }
