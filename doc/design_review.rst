@@ -614,10 +614,16 @@ their ``+test`` argument.
        on a route without router violations, although ECO 1 adds no flop.
        Marking the wires as fixed did not stop it.
      - major
-     - Not fixed. ``make eco-frozen`` (``scripts/phys/eco_frozen.tcl``)
-       finds it; sign-off's frozen check compares only met5, via4 and the
-       clock-tree cells.
-     - run record *ECO rehearsals*, Route without router violations
+     - The ECO's routes now hold the clock nets out of the router's sight
+       (their shapes as fixed special wires, the nets without wires and
+       cell pins for the time of the route), new cells are legalized
+       clear of the clock wires on met1, and resized cells on clock nets
+       get their own size back. ``make eco-frozen``
+       (``scripts/phys/eco_frozen.tcl``) checks it; sign-off's frozen
+       check compares only met5, via4 and the clock-tree cells.
+     - run record *ECO rehearsals*, Clock wires held: the script passes
+       on the ECO 1 rehearsal (all 855 clock nets' wires equal); ECO 2
+       with it had not finished when this was written
    * - 63
      - ECO 2's scan hook-up moves the chain ends to keep the chains within
        one flop of each other, and put a distant flop at the end of chain
@@ -626,7 +632,9 @@ their ``+test`` argument.
        raised the slew and capacitance pins (2,539 and 48 against 1,990
        and 25).
      - major
-     - Not fixed. The chain end should move only to a flop near the
-       chain's scan-out port, and the repair in the changed region should
-       cover the bus drivers that gain loads.
+     - Not fixed. Giving the new flops only to chains that can take one
+       kept the ends in place but sent six flops 0.1 to 1.2 mm away, and
+       the route kept 2,182 markers; it was taken out. A chain end should
+       move only to a flop near the chain's scan-out port, and the repair
+       in the changed region should cover the bus drivers that gain loads.
      - run record *ECO rehearsals*, Route without router violations

@@ -559,13 +559,22 @@ extracted ones, except the last row, which is sign-off's.
      - 2,145 router markers (1,573 shorts), 835 antenna nets
      - die 4,708,760 um2
      - ``rebuild.rst``
-   * - the same without the direct guides (``ophelia_f13N``), flow of this revision
-     - detailed route, 13 of 15 passes
-     - -2.91 (global route)
+   * - the same without the direct guides (``ophelia_f13N``), flow of commit ``c264ca0``
+     - repair stage, stopped after 9 of 16 passes
+     - -2.55 (extracted, before the repair)
      -
-     -
+     - -0.76 (extracted, before the repair)
      - 382
-     - 619 router markers after 13 passes
+     - route: 545 router markers after 15 passes, 862 antenna nets; repair: 14,428 slew pins before, 14,069 nets rerouted, 9,058 markers after 9 passes
+     - die 4,708,760 um2
+     - ``rebuild.rst``
+   * - the same tree, ``repair_design`` on the first global route's parasitics, then a second global route (``ophelia_grr``)
+     - global route, stopped in the repair
+     - -2.907 (first global route)
+     -
+     -
+     - 382 (first global route)
+     - 15,992 slew and 80 capacitance pins before the repair; no end after 90 minutes
      - die 4,708,760 um2
      - ``rebuild.rst``
 

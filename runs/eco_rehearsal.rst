@@ -174,3 +174,101 @@ slew and 48 capacitance pins at ss against 1,990 and 25 (worst
 ``u_ahb/request_wdata[11]``, 1,119 fF, which now also feeds ``CLIP``),
 and output setup -2.24 ns to ``scan_out[3]``: moving the chain ends to
 rebalance the chains put a distant flop at the end of chain 3.
+
+Clock wires held
+----------------
+
+The detailed router rips up and reroutes every net whose wires take part
+in a violation, clock nets included, and it has no switch that holds a
+net. The routing stage's library (``flow/route_lib.tcl``, ``hold_wires``
+and ``release_wires``) now takes the nets that an ECO holds out of the
+router's sight for the time of each route: their wire shapes are copied
+into the special wires of one net without pins, which the router treats
+as fixed shapes, and the nets give up their wires, guides and cell pins,
+which they get back, as the same objects, after the route.
+
+It was built on the database of section Route without router violations
+(``ophelia_abs3f``), with all 855 clock nets held through one pass of the
+router, which has then nothing to route and only checks:
+
+- Special wires made of the wire's rectangles as they are: 2,951
+  violations (2,561 met1 spacing, all against clock wires). The router
+  reads a special rectangle as a path along its longer side (along y if
+  both are equal) and extends it by half its width at both ends.
+- The rectangles shortened by that: 331 (326 on met3, at patches that
+  became squares and were read along y).
+- Rectangles not more than twice as long as wide handed over in strips:
+  no violation.
+- Marking the clock nets themselves special, as the first versions did,
+  ended that test with DRT-0300 (preferred access point not found) and an
+  ECO 1 route with a crash (signal 11 while the router wrote the access
+  points of the pins). With the nets stripped of their cell pins instead
+  (a port keeps its net, since the router fails on a port without one),
+  the test passed without a violation, and afterwards each of the 855
+  clock nets had the same wire entries, pins and guides as before.
+
+ECO 1 on ``ophelia_abs3f`` with the clock wires held:
+
+- Without more (``ophelia_abs3f_eco1h``, first try, stopped): the route
+  kept 10 markers from the eleventh pass on, every one a short or spacing
+  between a clock wire on met1 and a pin of a new cell or repair buffer
+  placed under it. The ECO now legalizes its cells with placement
+  blockages over the clock wires' met1 shapes, 0.3 um to either side,
+  and removes them afterwards.
+- With the blockages (``ophelia_abs3f_eco1h``): 1,958, 648, 586, 135, 22,
+  15 and 0 markers after the first seven passes; three antenna rounds on
+  10, 2 and 1 nets left none of the ECO's nets over the rule.
+  ``scripts/phys/eco_frozen.tcl`` found 3 clock nets changed against 22
+  before: the three that were not held, since repair had resized 16 cells
+  of the start database and legalization moved six of them, a flop among
+  them, whose clock leaf was then routed again. Such cells could not be
+  made dont_touch for the repair (it stops with RSZ-3006 where it buffers
+  a net in front of one), so the ECO now gives resized cells on clock nets
+  their own size back after the repair.
+- With that (``ophelia_abs3f_eco1k``): 5 cells given their size back, 158
+  cells added and 1 cell of the start database moved or removed; 1,905,
+  610, 581, 162, 6 and 0 markers after the first six passes; antenna
+  rounds on 8, 1 and 1 nets, none left. ``eco_frozen.tcl`` still found
+  the same three clock leaves changed, parts of them routed anew down to
+  their pins' access points. The global router's incremental mode had
+  dropped their wires when it ended, since a resized sink marks a net as
+  changed there even after it gets its size back, and ``hold_wires``
+  skipped nets without wires without a word. The ECO now detaches the held
+  nets' wires while the incremental route ends, and ``hold_wires`` stops
+  on a net that it cannot hold.
+- With that (``ophelia_abs3f_eco1m``, the ECO script of commit
+  ``6202af4``): 5 cells given their size back, 158 cells added and 1 cell
+  of the start database moved or removed, all 855 clock nets held; 1,749,
+  631, 541, 108 and 0 markers after the first five passes; antenna rounds
+  on 8, 2 and 2 nets, each route ending clean, and 1 of the ECO's rerouted
+  nets still over the rule. Fill, views and GDS followed (the GDS agrees
+  with the DEF). ``scripts/phys/eco_frozen.tcl`` against the start
+  database passes: the wires of all 855 clock nets, 123,283 supply shapes
+  and the 10 macros are as they were.
+
+ECO 2 with its new flops given to the shortest chains
+(``ophelia_abs3f_eco2h``, on ``ophelia_abs3f_eco1h``): to keep the
+chain ends in place (design review finding 63), a version of the scan
+hook-up gave each new flop to a chain that could still take one while
+the chains stayed within one flop of each other, at the place that
+lengthened the scan path least. No chain end moved, but six of the twelve
+flops went to chains whose nearest place lay 0.1 to 1.2 mm away (scan path
+up to 2,374 um longer), and the route kept 2,182 markers after 16 passes
+(1,678 shorts, between x 400 and 1,100 um by the north macros; the nets
+named most often are nets that the ECO's repair made), against 46 with
+the chain ends moved. Which of those nets carry the long scan hops was
+not traced. The
+version was taken out again; the hook-up moves the chain ends as before,
+and finding 63 stays open.
+
+ECO 2 with the clock wires held (``ophelia_abs3f_eco2n``, on
+``ophelia_abs3f_eco1k``, the chain ends moved as before): the twelve
+``CLIP`` flops again needed the fill cleared within 100 um; repair on 249
+nets added 151 cells and 4 resized cells on clock nets got their size
+back; one repair buffer (``wire29911``) then found no site within the
+legalizer's reach even with the fill cleared within 100 um (a first try,
+``ophelia_abs3f_eco2k``, stopped there), and a last try with three times
+the reach placed it 265 um from where repair had put it. 307 cells added, 1 cell of the start database moved or removed, 847
+clock nets held. Its detailed route stood at 9,740 markers after the first
+pass and 112 after the thirteenth of sixteen (46 at the end without the
+held wires) when this record was written.

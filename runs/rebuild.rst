@@ -169,9 +169,67 @@ lifted run had 239. The repair stage was not run on it.
    :alt: Detailed route of ophelia_f13LX, ten macros in five columns with the central channel between the rows
 
 The same global route without the direct guides (``ophelia_f13N``, the flow
-of this revision, eleven threads) converged much as the lifted route did:
-69,094 markers after the first pass, 5,786 after the fifth, 936 after
-the eleventh and 619 after the thirteenth (``ophelia_abs2``: 82,186,
-5,509, 389 and 124). Its last two passes were still running when this
-record was written.
+of commit ``c264ca0``) converged much as the lifted route did. Run at the
+twelve threads that the flow pins, its fifteen passes ended at 545 markers
+in 1 h 32 min (862 antenna nets); a first run at eleven threads, stopped by
+the end of a session after twelve passes, had given the same counts pass by
+pass.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 5
+     - 11
+     - 13
+     - 15
+   * - ``ophelia_f13N``
+     - 69,094
+     - 5,786
+     - 936
+     - 619
+     - 545
+   * - ``ophelia_abs2``
+     - 82,186
+     - 5,509
+     - 389
+     - 124
+     - 52
+
+Repair stage
+============
+
+The repair stage of the same commit on that route (``ophelia_f13N``,
+fourteen threads) found setup -2.55 ns and hold -0.76 ns on the extracted
+parasitics, and 14,428 slew and 75 capacitance violations, against 3,720
+and 44 on the lifted run's route, whose global-routing stage still
+repaired. It put 3,481 diodes on the 862 antenna nets, resized 4,242
+cells, inserted 1,957 buffers on 3,494 nets and 163 hold buffers (setup
+then -3.18 ns on its estimates), and sent 14,069 nets to the detailed
+router again, against 4,075 there. The router's markers fell from 80,284
+after the first pass to 29,809, 26,502, 14,436, 11,458, 10,563, 9,967,
+9,548 and 9,058 after the ninth. The run was stopped there, since it was
+not converging: the stage keeps its result only if it leaves no more
+markers and antenna nets than its input (545 and 862), and seven passes
+would not have taken 9,058 there. The finish stage, GDS and sign-off of
+a rebuild were not run.
+
+So, with the global-routing stage no longer repairing, the whole
+electrical repair falls to the repair stage on the detailed route, and
+that is more than its incremental route can take. The electrical repair
+has to come before the detailed route again, in a form that does not
+detour its nets:
+
+- ``repair_design`` on the first global route's parasitics (layer values
+  from the extraction rules: -2.907 ns, 15,992 slew and 80 capacitance
+  violations, close to what the repair stage found), followed by a second
+  global route of all nets from scratch rather than the incremental mode,
+  was tried on ``ophelia_f13N``'s tree (``ophelia_grr``). The repair had
+  not finished its first row of progress after 90 minutes and was
+  stopped.
+- The same repair on placement estimates with the rule values is what
+  the first run of section Global-routing stage did at placement: 10,330
+  buffers, and the global route overflowed by 954 against 382. The room
+  that the global route lacks in the north macro row (333 of the 371
+  overflow in its congestion report) is the cause that stays open.

@@ -164,28 +164,35 @@ Open, each listed in `signoff/pending` with its figure:
   rerouted (141 cells added, 3 moved, route and rerouted nets' antennas
   clean; run record *ECO rehearsals*). Its configuration's sign-off there
   failed only on what the start database carries, but `make eco-frozen`
-  fails: the detailed router changed 22 clock nets' wires. ECO 2 on that
+  failed: the detailed router changed 22 clock nets' wires (now held, see
+  below). ECO 2 on that
   result added 308 cells and 190 diodes and moved 3, and its detailed
   route kept 46 markers and 10 antenna nets of its own; its sign-off there
   found setup -4.75 ns and output setup -2.24 ns to `scan_out[3]` from
   the rebalanced scan chains. The ECO revisions are not signed off, and the
   hand-off of both revisions and release 1.0 are not done.
 
-Changed in this revision (run record *Rebuild from the floorplan*): the
-flow as committed before did not reach the detailed route from the
-floorplan, since its global-routing stage repaired on an overflowing
-route and the incremental route sent the repair's new nets round the die.
-Placement and the clock tree now estimate wires from the technology LEF
-again (the rule values strung 10,330 placement buffers and raised the
-overflow from 382 to 954), and the global-routing stage no longer
-repairs. The routing stage lays met4 blockages where the macros' supply
-rings cross their pin-edge bands, which removed the recorded route's last
-router violation. The ECO script repairs antennas only on the nets that it
-routes and clears more fill when its legalization fails; it was rehearsed
-through routing and GDS (run record *ECO rehearsals*).
-The rebuild from the frozen netlist reaches the detailed route with the
-flow's stages up to there (382 overflow, -2.91 ns at the global route);
-its route with the guides that were tried and taken out ended at 2,145
-markers, and the same global route without them stood at 619 after
-thirteen of its fifteen passes when this revision was committed. The repair stage and sign-off of a
-rebuild have not been run.
+Changed in this revision: an ECO's detailed routes now hold the clock
+nets' wires (their shapes go to the router as fixed special wires, and the
+nets lose their wires and cell pins for the time of the route), the ECO
+legalizes its cells clear of the clock wires on met1 and gives resized
+cells on clock nets their own size back. ECO 1 rehearsed with it on the
+recorded route: 158 cells added, 1 moved or removed, route clean after
+five passes, 1 of its rerouted nets over the antenna rule, GDS written,
+and `scripts/phys/eco_frozen.tcl` passes (all 855 clock nets' wires,
+the supply shapes and the macros as they were; run record *ECO
+rehearsals*, Clock wires held). ECO 2 with it was still routing when this
+revision was committed.
+
+The rebuild from the frozen netlist with the committed flow (run record
+*Rebuild from the floorplan*): 382 overflow and -2.91 ns at the global
+route, and the detailed route ended at 545 markers after fifteen passes
+(862 antenna nets). Its repair stage found 14,428 slew pins on the
+extracted parasitics (3,720 on the lifted run's route, whose global-routing
+stage still repaired), sent 14,069 nets to the router again and stood at
+9,058 markers after nine passes; it was stopped as not converging. So the
+finish stage and sign-off of a rebuild have not been run, and the
+committed flow does not yet rebuild the recorded result: the electrical
+repair needs a place before the detailed route that does not detour its
+nets, which comes back to the room that the global route lacks in the
+north macro row.
