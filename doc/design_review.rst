@@ -623,7 +623,8 @@ their ``+test`` argument.
        check compares only met5, via4 and the clock-tree cells.
      - run record *ECO rehearsals*, Clock wires held: the script passes
        on the ECO 1 rehearsal (all 855 clock nets' wires equal); ECO 2
-       with it had not finished when this was written
+       with it ended its route at 74 markers (46 without the hold) and
+       had not finished when this was written
    * - 63
      - ECO 2's scan hook-up moves the chain ends to keep the chains within
        one flop of each other, and put a distant flop at the end of chain

@@ -209,8 +209,9 @@ router, which has then nothing to route and only checks:
 
 ECO 1 on ``ophelia_abs3f`` with the clock wires held:
 
-- Without more (``ophelia_abs3f_eco1h``, first try, stopped): the route
-  kept 10 markers from the eleventh pass on, every one a short or spacing
+- With the nets marked special (``ophelia_abs3f_eco1h``, the try that
+  crashed at the end of its route): the route kept 10 markers from the
+  eighth pass on, every one a short or spacing
   between a clock wire on met1 and a pin of a new cell or repair buffer
   placed under it. The ECO now legalizes its cells with placement
   blockages over the clock wires' met1 shapes, 0.3 um to either side,
@@ -219,9 +220,9 @@ ECO 1 on ``ophelia_abs3f`` with the clock wires held:
   15 and 0 markers after the first seven passes; three antenna rounds on
   10, 2 and 1 nets left none of the ECO's nets over the rule.
   ``scripts/phys/eco_frozen.tcl`` found 3 clock nets changed against 22
-  before: the three that were not held, since repair had resized 16 cells
-  of the start database and legalization moved six of them, a flop among
-  them, whose clock leaf was then routed again. Such cells could not be
+  before: the three that were not held, since repair had resized cells
+  (16 in all) and legalization moved six cells of the start database, a
+  resized flop among them, whose clock leaves were then routed again. Such cells could not be
   made dont_touch for the repair (it stops with RSZ-3006 where it buffers
   a net in front of one), so the ECO now gives resized cells on clock nets
   their own size back after the repair.
@@ -257,8 +258,7 @@ up to 2,374 um longer), and the route kept 2,182 markers after 16 passes
 (1,678 shorts, between x 400 and 1,100 um by the north macros; the nets
 named most often are nets that the ECO's repair made), against 46 with
 the chain ends moved. Which of those nets carry the long scan hops was
-not traced. The
-version was taken out again; the hook-up moves the chain ends as before,
+not traced. The version was taken out again; the hook-up moves the chain ends as before,
 and finding 63 stays open.
 
 ECO 2 with the clock wires held (``ophelia_abs3f_eco2n``, on
@@ -268,7 +268,10 @@ nets added 151 cells and 4 resized cells on clock nets got their size
 back; one repair buffer (``wire29911``) then found no site within the
 legalizer's reach even with the fill cleared within 100 um (a first try,
 ``ophelia_abs3f_eco2k``, stopped there), and a last try with three times
-the reach placed it 265 um from where repair had put it. 307 cells added, 1 cell of the start database moved or removed, 847
-clock nets held. Its detailed route stood at 9,740 markers after the first
-pass and 112 after the thirteenth of sixteen (46 at the end without the
-held wires) when this record was written.
+the reach placed it 265 um from where repair had put it. 307 cells
+added, 1 cell of the start database moved or removed, 847 clock nets
+held. Its detailed route ended at 74 markers after sixteen passes (9,740
+after the first, 112 after the thirteenth; 46 at the end without the held
+wires), and its first antenna round put 85 diodes on 38 nets. The
+further antenna rounds, fill, GDS and the frozen check were still running
+when this record was written.

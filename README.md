@@ -181,8 +181,9 @@ recorded route: 158 cells added, 1 moved or removed, route clean after
 five passes, 1 of its rerouted nets over the antenna rule, GDS written,
 and `scripts/phys/eco_frozen.tcl` passes (all 855 clock nets' wires,
 the supply shapes and the macros as they were; run record *ECO
-rehearsals*, Clock wires held). ECO 2 with it was still routing when this
-revision was committed.
+rehearsals*, Clock wires held). ECO 2 with it ended its detailed route
+at 74 markers (46 without the hold) and was still in its antenna rounds
+when this revision was committed.
 
 The rebuild from the frozen netlist with the committed flow (run record
 *Rebuild from the floorplan*): 382 overflow and -2.91 ns at the global
