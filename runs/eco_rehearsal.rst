@@ -245,7 +245,9 @@ ECO 1 on ``ophelia_abs3f`` with the clock wires held:
   nets still over the rule. Fill, views and GDS followed (the GDS agrees
   with the DEF). ``scripts/phys/eco_frozen.tcl`` against the start
   database passes: the wires of all 855 clock nets, 123,283 supply shapes
-  and the 10 macros are as they were.
+  and the 10 macros are as they were (excerpt in
+  ``runs/eco_rehearsal/frozen_eco1.txt``, with the failing check on
+  ``ophelia_abs3f_eco1k``).
 
 ECO 2 with its new flops given to the shortest chains
 (``ophelia_abs3f_eco2h``, on ``ophelia_abs3f_eco1h``): to keep the
