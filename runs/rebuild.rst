@@ -171,9 +171,8 @@ lifted run had 239. The repair stage was not run on it.
 The same global route without the direct guides (``ophelia_f13N``, the flow
 of commit ``c264ca0``) converged much as the lifted route did. Run at the
 twelve threads that the flow pins, its fifteen passes ended at 545 markers
-in 1 h 32 min (862 antenna nets); a first run at eleven threads, stopped by
-the end of a session after twelve passes, had given the same counts pass by
-pass.
+in 1 h 32 min (862 antenna nets); a first run at eleven threads, stopped
+after twelve passes, had given the same counts pass by pass.
 
 .. list-table::
    :header-rows: 1
