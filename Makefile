@@ -18,6 +18,7 @@ all: test
 model:
 	$(PYTHON) model/selftest.py
 	$(PYTHON) model/fold.py
+	$(PYTHON) model/saturation.py --jobs $(JOBS)
 	$(PYTHON) model/cases.py $(LANES)
 	$(PYTHON) model/cases.py $(LANES) --revision eco1
 	$(PYTHON) model/cases.py $(LANES) --revision eco2

@@ -14,10 +14,10 @@ Ports and registers are specified in the interface document.
 Outline, pins and blockages
 ===========================
 
-The outline is 2,442.6 x 1,864.56 um in the floorplan of commit ``5e644d6``
-(the LEF's ``SIZE``). The hit stream's pins are on the west edge and the
-result stream's on the east edge, both at the ends of the central channel,
-so the vertex fitter can abut. The AHB pins are on the north edge over the
+The outline is 2,525.4 x 1,864.56 um (the LEF's ``SIZE``). The hit
+stream's pins are on the west edge and the result stream's on the east
+edge, both at the ends of the central channel, so the vertex fitter can
+abut. The AHB pins are on the north edge over the
 register channel. Clocks, resets, ``test_mode``, ``scan_en`` and the scan
 chains are on the south edge near the centre. Pins on the west and east
 edges are on met3, those on the north and south edges on met2, and every
@@ -27,13 +27,6 @@ Signals are routed on met1 to met4 inside the block and met5 carries its
 power. The abstract LEF blocks li1 and met1 to met5 over the whole outline,
 so the chip routes nothing across the block and reaches every pin from
 outside the edge.
-
-Note that the GDS is 0.19 um wider than the outline on the west and east
-sides. The rows run to the die edge, and the n-well of the cells at the row
-ends reaches beyond it (64/20 from -0.19 to 2,442.79 um, found by
-``make handoff-check`` on the global-routed database of commit ``5e644d6``).
-A neighbour that abuts on either side must leave room for it until the
-floorplan pulls the rows in.
 
 Clocks and resets
 =================
@@ -95,7 +88,7 @@ view).
 
 ``rst_n`` has no budget of its own. Its path to the reset synchronizers is
 bounded to 10 ns and has no hold check, since it is asynchronous.
-``test_mode`` must be held low in functional operation.
+``test_mode`` and ``scan_en`` must be held low in functional operation.
 
 Supply and drop
 ===============

@@ -307,6 +307,9 @@ Where requests meet
    * - An access in the first cycle after ``ahb_resetn`` rises
      - Captured. It waits with ``ahb_readyout`` low for about three
        ``ahb_clk`` cycles and then completes as any other.
+   * - A read of a counter or ``STATUS`` while it changes
+     - The value that the register held in one ``clk`` cycle between the
+       address phase and the answer.
    * - ``res_ready`` low at the end of an event
      - The beats wait unchanged. ``hit_ready`` stays low until the fourth beat
        is taken, and the next start marker waits on the stream.

@@ -75,7 +75,8 @@ A hit carries
 
 * ``d = (dx, dy, dz)``, signed 12 bits each, Q10 (``hit_data[57:46]``,
   ``[45:34]``, ``[33:22]``),
-* the charge ``q``, unsigned 12 bits (``hit_data[21:10]``),
+* the charge ``q``, unsigned 12 bits (``hit_data[21:10]``), on a scale that
+  keeps an event's in-window charge below about 360,000 (see Peak search),
 * the time residual ``t`` in ns, signed 10 bits (``hit_data[9:0]``).
 
 The vertex fitter sends unit vectors, but the block gives defined results for
@@ -226,7 +227,8 @@ both high. ``hit_data[63:62]`` gives the kind: 0 a hit, 1 a start marker
   the hit buffer at its index and counted. It is in the window when
   ``WIN_LO <= t <= WIN_HI``. A hit out of the window is stored with its flag
   clear and counted as out of window, and it adds nothing to the map or the
-  likelihoods.
+  likelihoods. It takes no lane cycles and no stall cycles, and the next
+  beat can be taken in the second cycle after it.
 * An end marker inside an event closes it and starts the search.
 * Everything else is dropped and counted in ``DROPPED``: a hit outside an
   event, the 513th hit and later ones, a start marker inside an event (the
@@ -292,6 +294,16 @@ own bins as they pass. The peak unit then merges the 32 candidates into four.
 
 Bins are ranked by count, higher first, and ties go to the lower bin index.
 The four peaks leave in that order, so an empty map gives bins 0, 1, 2 and 3.
+
+Bins saturate, so once an event's in-window charge passes about 360,000,
+bins on the outer envelope of the sample cones (about twice the cone angle
+from the axis) reach 65,535 as well as those at the axis, the tie rule
+takes the lowest-indexed of them, and the peaks need not hold the ring's
+axis. The scale of ``q``, or ``CLIP`` in ECO 2, must keep events below that
+charge. The figure is for the reset configuration and comes from the
+saturation study (``model/saturation.py``): rings of 150, 300 and 512 equal
+charges on the 42-degree cone, 40 events at each charge, all found their
+axis and angle up to 360,000, and at 390,000 one ring of 150 hits was lost.
 
 Refinement
 ----------
@@ -586,10 +598,9 @@ At the plan's 44% starting utilization that area needs 1,079,532 um2 of free
 core, and with the ten macros (2,845,385 um2) a core of 3,924,917 um2. On
 the plan's width of 2,380.5 um this is a core 1,648.8 um high and a die of
 2,380.5 x 1,692.3 um, ``die_area_um2`` = 4,028,516, an outline of 1.41:1.
-That outline does not route (see Floorplan), so the block was built on the
-die of 2,442.6 x 1,863.2 um (4,551,052 um2, 1.31:1), which is 2,442.6 x
-1,864.6 um (4,554,512 um2) since the macros moved onto the routing-tile
-grid. The utilization and outline targets record it as a miss.
+That outline does not route, so the block is built on the die that the
+Floorplan section gives, and the utilization and outline targets record it
+as a miss.
 
 
 Netlist freeze

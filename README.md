@@ -87,7 +87,7 @@ and the sky130A PDK under `$PDK_ROOT`, all used where they are installed.
 | `make route-eco` | the ECO stage on the repaired route (`5_4_eco.odb`): its own extraction, a second round of diodes, electrical, setup and hold repair on the extracted parasitics (changed nets on Steiner estimates) before the global router's incremental mode, the created nets made again inside that mode so that they get guides, a check that every changed net has guides, and incremental detailed routing; kept on the same rule as the repair stage. Not yet in the chain to `finish`, which reads `5_3_repair.odb`: on the lifted route its rerouted nets took detours and setup fell to -5.32 ns |
 | `make eco1-src eco2-src`, `make eco1 eco2`, `make eco-frozen`, `make test-eco` | the ECO revisions' patched sources, their physical ECOs on the routed databases, the check that clock wires, supply wires and macros stayed as they were, and the ECO benches (part of `make test`) |
 | `make handoff`, `make handoff-check` | for the base and ECO 2 revisions, in `build/handoff/base/` and `build/handoff/eco2/`: GDS, abstract LEF, Liberty at ss, tt and ff, the synthesized and final netlists, SPEF at each corner, the SDC of each mode and the reports; the check holds every view to its database |
-| `make model` | the model's self-test, the fold study and the test cases in `tests/cases/` |
+| `make model` | the model's self-test, the fold study, the saturation study and the test cases in `tests/cases/` |
 
 `build/` is a scratch folder and may be a link to a cache.
 
