@@ -577,6 +577,15 @@ extracted ones, except the last row, which is sign-off's.
      - 15,992 slew and 80 capacitance pins before the repair; no end after 90 minutes
      - die 4,708,760 um2
      - ``rebuild.rst``
+   * - rebuild of the route with the flow's SRAM abstract from the commits that made it (``ophelia_abs3r``)
+     - GDS; sign-off's slack, electrical, clocks, routing and antenna checks
+     - -6.07 (sign-off)
+     - -559.4
+     - -5.63 (sign-off)
+     - 107 at the global-routing stage
+     - route: 56 router markers; repair: 0 markers, 209 antenna nets; sign-off: routing clean
+     - die 4,708,760 um2
+     - ``sram_abstract.rst``
 
 The four-lane placement was a development run of the flow, made before the
 lane count was settled, on a netlist synthesized from the working tree while

@@ -281,6 +281,64 @@ Project checks on the final database: ``make scan-sim``, ``make xcheck``
 cell-count`` at 68,523 logic cells (+31%), and ``make clock-skew`` at
 3.39 ns for ``clk`` (1.04 ns over registers) and 0.64 ns for ``ahb_clk``.
 
+Rebuild from the same commits
+=============================
+
+The recorded run's database and its sign-off report were not kept, so the
+pending rows could not be narrowed from its report. The route was rebuilt
+from the commits that made it, each stage at its recorded thread count:
+placement of commit ``977d3e6`` (four threads), clock tree (four) and
+global route (eight) of commit ``81d8bc0``, the abstract of commit
+``305f97f`` given by ``scripts/phys/reabstract.tcl``, the routing stage of
+commit ``305f97f`` (twelve), and the repair (twelve, as recorded) and
+finish (eight) stages of commit ``86e75fd``, then the GDS
+(``build/ophelia_abs3r``). It does not reproduce the recorded run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recorded (``ophelia_lpc``, ``ophelia_abs2``, ``ophelia_abs3``)
+     - Rebuild
+   * - global-route overflow, wire length
+     - 144, 5,050,793 um
+     - 107, 5,060,066 um
+   * - routing stage: markers after 14 passes
+     - 52
+     - 56 (70 minutes)
+   * - repair stage: markers and antenna nets after
+     - 1 and 220
+     - 0 and 209 (3,877 slew and 49 capacitance pins before it)
+
+Sign-off's slack, electrical, clocks, routing and antenna checks on it
+(``--only``, excerpt in ``sram_abstract/rebuild_signoff.txt``): setup
+-6.07 ns at ss in the functional mode (343 endpoints), output setup
+-5.64 ns to ``hit_ready``, hold -5.63 ns at ss and -2.04 ns at ff in both
+modes (``hit_data[1]`` to ``u_input/hitbuf_write_data[1]``), pulse width
+-8.68 ns on the clock pins of ``u_input/hitbuf_write_data``, whose clock
+reaches them with 5,980 ps of slew, and port skew of ``clk`` over its
+window at every corner in both modes from the same registers; slew pins
+1,817, 551 and 362 at ss, tt and ff and capacitance pins 24, 11 and 2 in
+each mode; 209 antenna nets; routing clean; every port buffered. Why the
+hit register's gated clock is so slow in the rebuild was not
+investigated.
+
+With the former rows, which each covered a whole check, that run ended
+with slack, clocks and electrical open and failed only on the routing row,
+which had nothing to cover. With the rows narrowed to the items that failed
+in the recorded run (setup at ss in the functional mode, slew and
+capacitance, clock-pin slew at tt, the router's met4 spacing rule, the
+antenna nets, DRC rules m4.2 and npc.2) it fails on slack and clocks as
+well, on every hold, pulse-width, output-setup and port-skew item above.
+The recorded run's hold (+0.045 ns) and port skew (``clk`` 0.25 ns at ss)
+passed, so the rows do not cover them. Slew at ff and capacitance at tt
+and ff are covered without their recorded counts: the recorded worst
+slew pin (10.8 ns at ss) and worst capacitance pin (1,074 fF against
+341.5 fF at ss; its limits are 539.3 fF at tt and 715 fF at ff) are far
+enough over that both fail at every corner, as they do in the rebuild.
+The item names are those that the rebuild's report printed; DRC's
+``rule/NAME`` items are named as sign-off's manual gives them.
+
 Not run or not checked
 ======================
 

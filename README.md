@@ -118,7 +118,15 @@ bench on RTL and on the final netlist, equivalence, the netlist against
 the RTL, crossings, coverage, mutants, planted faults, drop, power and the
 constraints), LVS passed, and every other failing check is pending. Hold,
 removal and recovery pass at every corner in both modes, the port skew of
-both clocks passes, and every input port is buffered. The project's own
+both clocks passes, and every input port is buffered. Each row of
+`signoff/pending` names only the items that failed in that run (setup at
+ss in the functional mode, slew and capacitance, clock-pin slew at tt,
+one router rule, two DRC rules, the antenna nets), so any other item that
+fails stops the run. The recorded run's own report was not kept, so the
+rows were not run against it; a rebuild of the same route from the same
+commits (run record *SRAM abstract at the pin edges*, Rebuild from the
+same commits) does not reproduce it and fails under them on hold, pulse
+width, output setup and port skew. The project's own
 checks on that database: scan shift, the four-state reset and the
 floorplan check pass; utilization, cell count and clock skew fail. The
 sign-off timing is flat timing of the whole layout, since the block has
