@@ -310,6 +310,9 @@ finish (eight) stages of commit ``86e75fd``, then the GDS
      - 1 and 220
      - 0 and 209 (3,877 slew and 49 capacitance pins before it)
 
+.. image:: sram_abstract/rebuild_layout.png
+   :alt: Rebuild of the route with the flow's SRAM abstract from the commits that made it
+
 Sign-off's slack, electrical, clocks, routing and antenna checks on it
 (``--only``, excerpt in ``sram_abstract/rebuild_signoff.txt``): setup
 -6.07 ns at ss in the functional mode (343 endpoints), output setup
@@ -336,8 +339,10 @@ and ff are covered without their recorded counts: the recorded worst
 slew pin (10.8 ns at ss) and worst capacitance pin (1,074 fF against
 341.5 fF at ss; its limits are 539.3 fF at tt and 715 fF at ff) are far
 enough over that both fail at every corner, as they do in the rebuild.
-The item names are those that the rebuild's report printed; DRC's
-``rule/NAME`` items are named as sign-off's manual gives them.
+The item names are those that the rebuild's reports printed. Its DRC run
+(``--only drc``) found the one npc.2 marker at the recorded spot (964.24,
+1023.84 um) as item ``rule/npc.2``, and no m4.2 marker, its route having
+no met4 spacing violation.
 
 Not run or not checked
 ======================
